@@ -1,0 +1,446 @@
+Sassolungo-SFB interface
+========================
+
+Sassolungo-SFB takes packetised symbol streams for up to 32 carriers on a
+32-bit ingress and delivers one complex IF sample per core cycle to the DAC
+interface. It is configured over a byte-serial register ring. This note
+gives what is seen at the ports and registers, fully enough to verify the
+block from outside.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``samp_a``
+     - in
+     - 1
+     - -
+     - north
+     - sample clock of mode A, 110.592 MHz
+   * - ``samp_b``
+     - in
+     - 1
+     - -
+     - north
+     - sample clock of mode B, 92.16 MHz
+   * - ``pkt_clk``
+     - in
+     - 1
+     - -
+     - north
+     - ingress clock, 62.5 MHz
+   * - ``ring_clk``
+     - in
+     - 1
+     - -
+     - north
+     - register ring clock, 25 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     - -
+     - north
+     - scan shift clock, 25 MHz
+   * - ``ing_data``
+     - in
+     - 32
+     - pkt_clk
+     - west
+     - packet word
+   * - ``ing_valid``
+     - in
+     - 1
+     - pkt_clk
+     - west
+     - word present
+   * - ``ing_first``
+     - in
+     - 1
+     - pkt_clk
+     - west
+     - first word of a packet (the header)
+   * - ``ing_last``
+     - in
+     - 1
+     - pkt_clk
+     - west
+     - last word of a packet
+   * - ``ing_ready``
+     - out
+     - 1
+     - pkt_clk
+     - west
+     - word accepted when high together with ``ing_valid``
+   * - ``if_i``, ``if_q``
+     - out
+     - 16 each
+     - core
+     - east
+     - IF sample, two's complement
+   * - ``if_valid``
+     - out
+     - 1
+     - core
+     - east
+     - sample present
+   * - ``if_frame``
+     - out
+     - 1
+     - core
+     - east
+     - sample 0 of a frame
+   * - ``frame_strobe``
+     - in
+     - 1
+     - core
+     - south
+     - frame start from the chip timebase
+   * - ``ring_din``
+     - in
+     - 8
+     - ring_clk
+     - south
+     - ring byte in
+   * - ``ring_din_strobe``
+     - in
+     - 1
+     - ring_clk
+     - south
+     - ring frame in progress
+   * - ``ring_dout``
+     - out
+     - 8
+     - ring_clk
+     - south
+     - ring byte out
+   * - ``ring_dout_strobe``
+     - out
+     - 1
+     - ring_clk
+     - south
+     - ring frame in progress
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``pkt_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - ingress reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - ring reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - scan test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - south
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - south
+     - scan chain outputs, low until the chains are stitched
+
+All inputs and outputs are sampled or launched by registers at the ports.
+Input and output delays count from the mean clock arrival at those
+registers.
+
+Ingress
+-------
+
+A word is transferred on a rising edge of ``pkt_clk`` with ``ing_valid`` and
+``ing_ready`` both high. ``ing_ready`` may fall at any time and the framer
+must hold the word until it is taken. ``ing_ready`` is low while either the
+ingress or the core side is in reset, and for a few cycles after both have
+left it.
+
+A packet is one header word followed by one or more payload words. The
+header carries ``ing_first`` and the last payload word carries ``ing_last``.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:27
+     - ``carrier``
+     - carrier number, 0 to 31
+   * - 26:24
+     - ``tag``
+     - must be ``3'b101``
+   * - 23:16
+     - -
+     - ignored
+   * - 15:0
+     - ``timestamp``
+     - frame number (modulo 2\ :sup:`16`) at which the packet's first
+       symbol is due
+
+Each payload word holds a whole number of symbols, packed from bit 0
+upwards, and the unused top bits are ignored. Symbol ``j`` of a word is
+bits ``[b*j + b - 1 : b*j]``.
+
+.. list-table:: Payload packing
+   :header-rows: 1
+
+   * - Modulation
+     - Bits per symbol ``b``
+     - Symbols per word
+   * - QPSK
+     - 2
+     - 16
+   * - 8PSK
+     - 3
+     - 10
+   * - 16APSK
+     - 4
+     - 8
+   * - 32APSK
+     - 5
+     - 6
+
+A packet becomes visible to the carrier's symbol fetch only when its last
+word has been written, so a packet is played whole or not at all.
+
+.. list-table:: Packet outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - header tag is not ``3'b101``
+     - packet discarded
+     - ``CNT_BAD``
+   * - header with ``ing_last`` (no payload)
+     - packet discarded
+     - ``CNT_BAD``
+   * - carrier not enabled when the header is parsed
+     - packet discarded
+     - ``CNT_DISABLED``
+   * - carrier buffer full before the last word
+     - whole packet discarded, earlier packets kept
+     - ``CNT_FULL``
+   * - new ``ing_first`` before ``ing_last``
+     - unfinished packet discarded, the new packet is parsed
+     - ``CNT_CUT``
+   * - ``pkt_rst_n`` during a packet
+     - unfinished packet discarded
+     - ``CNT_CUT``
+   * - words without ``ing_first`` outside a packet
+     - discarded
+     - none
+
+After any reset the parser discards words until the next word with
+``ing_first``, which it parses as a header. A complete packet sent after
+the resets is therefore never lost.
+
+IF output
+---------
+
+While the data path runs, ``if_valid`` is high in every core cycle and
+``if_i``, ``if_q`` carry sample ``n`` (0 to 31) of frame ``t``, in order.
+``if_frame`` is high with sample 0. While ``if_valid`` is low both samples
+are 0. The first sample after the data path starts is sample 0 of frame 0,
+and it appears ``START_LATENCY`` core cycles after the cycle in which
+``frame_strobe`` is registered (the value stands in the plan, in the
+latency section).
+
+Frame strobe
+------------
+
+``frame_strobe`` is a one-cycle pulse every 32 core cycles. After a core
+reset, and after a clock switch, the data path waits for the next strobe
+and then starts (or resumes) with frame count 0 in the cycle after it. A
+strobe while running that does not fall on frame count 0 is counted in
+``CNT_ALIGN`` and otherwise ignored.
+
+Clock switch
+------------
+
+Writing ``CLK_SEL`` requests a switch. The core finishes the frame in
+progress, holds the whole data path (its state is kept), and then moves the
+glitch-free mux to the other source. No pulse at the core root is shorter
+than the half period of the faster source. Once the new source runs the
+core, the data path resumes at the next ``frame_strobe``, so the output
+continues with the next sample of the same stream. ``if_valid`` is low from
+the end of the last frame before the switch until the resumed output.
+
+A write of ``CLK_SEL`` during a switch is taken once the switch has finished
+and the data path has resumed, at the next frame end. ``STATUS`` shows the
+source in use.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes. A frame is seven bytes on consecutive
+``ring_clk`` cycles with ``ring_din_strobe`` high, followed by at least one
+cycle with the strobe low.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - bit 7 = 0, bits 6:0 hop count
+     - ``8'h80``
+   * - 1
+     - bit 7 = 1 for a write, 0 for a read, bits 6:0 zero
+     - bit 7 as the request, bit 0 = 1 for an error
+   * - 2
+     - register address
+     - register address
+   * - 3 to 6
+     - write data, most significant byte first
+     - read data, or the write data for a write
+
+A node that receives a request with hop count 0 executes it and sends the
+response downstream. A request with a nonzero hop count is forwarded with
+the count decremented, and a response (bit 7 of byte 0 set) is forwarded
+unchanged. A forwarded frame leaves the node two ``ring_clk`` cycles after
+it entered. The ring master keeps one request outstanding and waits for its
+response before it sends the next frame.
+
+An access to a core register while the core is in reset, to an unmapped
+address, or a write to a read-only register returns the error bit, with
+read data 0, and changes nothing.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0x5FB0_00xx``
+     - ``[3:0]`` overlap factor, ``[31:4]`` ``0x5FB0000``
+   * - ``0x01``
+     - ``CLK_SEL``
+     - RW
+     - 0
+     - ``[0]`` core source, 0 = ``samp_a``, 1 = ``samp_b``; reset by
+       ``core_rst_n`` only
+   * - ``0x02``
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` source in use, ``[1]`` running, ``[2]`` switch in progress,
+       ``[3]`` waiting for a strobe
+   * - ``0x03``
+     - ``LOOP``
+     - RW
+     - ``0x0000_0018``
+     - ``[5:0]`` ``FILL_TARGET`` (words), ``[11:8]`` ``KP``, ``[15:12]``
+       ``KI``, ``[19:16]`` ``KF``, ``[23:20]`` ``KT``, ``[24]``
+       ``FILL_EN``, ``[25]`` ``TS_EN``
+   * - ``0x08``
+     - ``CNT_FULL``
+     - RW
+     - 0
+     - ``[15:0]`` packets dropped on a full buffer
+   * - ``0x09``
+     - ``CNT_BAD``
+     - RW
+     - 0
+     - ``[15:0]`` packets with a bad header
+   * - ``0x0A``
+     - ``CNT_DISABLED``
+     - RW
+     - 0
+     - ``[15:0]`` packets for a disabled carrier
+   * - ``0x0B``
+     - ``CNT_CUT``
+     - RW
+     - 0
+     - ``[15:0]`` packets cut short
+   * - ``0x0C``
+     - ``CNT_UNDERFLOW``
+     - RW
+     - 0
+     - ``[15:0]`` symbol fetches from an empty buffer
+   * - ``0x0D``
+     - ``CNT_ALIGN``
+     - RW
+     - 0
+     - ``[15:0]`` strobes off frame count 0
+   * - ``0x40 + c``
+     - ``CARRIER_CFG``
+     - RW
+     - 0
+     - ``[0]`` ``ENABLE``, ``[2:1]`` ``MOD`` (0 QPSK, 1 8PSK, 2 16APSK,
+       3 32APSK), ``[13:8]`` ``BIN``
+   * - ``0x60 + c``
+     - ``CARRIER_RATE``
+     - RW
+     - 0
+     - ``[23:0]`` nominal rate, symbols per frame times 2\ :sup:`24`, at
+       most 2\ :sup:`23`
+   * - ``0x80 + c``
+     - ``CARRIER_FINE``
+     - RW
+     - 0
+     - ``[15:0]`` phase step per frame, 2\ :sup:`16` = one turn
+   * - ``0xA0 + c``
+     - ``CARRIER_STATE``
+     - RO
+     - 0
+     - ``[6:0]`` buffer fill (words), ``[31:16]`` last timestamp error
+       (frames, signed)
+
+Counters saturate at ``0xFFFF``. A write of any value to a counter clears
+it. Unused bits read 0 and ignore writes.
+
+Where requests meet
+-------------------
+
+- A register write to a carrier that is playing takes effect in that
+  carrier's next slot. Changing ``MOD`` or ``BIN`` while ``ENABLE`` is set
+  gives undefined samples on that carrier alone; the others are unaffected.
+- Clearing ``ENABLE`` empties the carrier's buffer and resets its resampler
+  and rotator phase. Packets for it are then discarded.
+- Two enabled carriers with the same ``BIN``: the higher carrier number
+  wins, and the other is not transmitted.
+- A packet word and a symbol fetch never address the same playout word in
+  one cycle: the fetch reads only words of completed packets, and the parser
+  writes only free words.
+- A ring write of a counter in the cycle in which the counter counts: the
+  write wins.
+- A ``CLK_SEL`` write during a switch: see the clock switch section.
