@@ -1,0 +1,38 @@
+# VIEWS
+
+set_thread_count $::env(THREADS)
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+
+# The SRAMs have a typical view only, which stands in at every corner.
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  read_liberty -corner $corner $::env(LIB_[string toupper $corner])
+  foreach lib $::env(SRAM_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# DESIGN
+
+if {[string match *.v [lindex $::env(STAGE_INPUT) 0]]} {
+  read_verilog [lindex $::env(STAGE_INPUT) 0]
+  link_design $::env(DESIGN)
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+if {[info exists ::env(MODE_SDC)]} {
+  read_sdc $::env(MODE_SDC)
+} else {
+  read_sdc $::env(FLOW_SDC)
+}
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+
+set hook [file join $::env(PNR_HOOKS) $::env(STEP).tcl]
+if {[file exists $hook]} {
+  source $hook
+}

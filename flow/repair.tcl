@@ -1,0 +1,29 @@
+source flow/open.tcl
+
+# DESIGN RULES
+
+# The scan enable reaches every scan flop from one port, and this repair gives it its
+# buffer tree.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# The tie cell breaks a diffusion rule beside some cells unless it keeps a site free
+# on either side.
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+
+# SETUP
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement
+source flow/supplies.tcl
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source flow/save.tcl

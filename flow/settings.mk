@@ -1,0 +1,115 @@
+# DESIGN
+
+export DESIGN = sfb
+export OVERLAP ?= 6
+export THREADS ?= 4
+
+# KIT
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
+export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export LIB_SLOW = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_TYPICAL = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export LIB_FAST = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export CORNERS ?= slow fast
+export SITE = unithd
+export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TIE_CELL = sky130_fd_sc_hd__conb_1
+
+# Cells that the flow never uses: probes, power-domain cells, and flip-flops without a
+# scan twin of the same footprint family.
+export DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_* \
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+
+# SYNTHESIS
+
+export SYNTH_TOP = $(DESIGN)
+export SYNTH_PARAMETERS = OVERLAP=$(OVERLAP)
+export SYNTH_SDC_DIR = /opt/signoff
+SYNTH_VARS = SYNTH_TOP SYNTH_PARAMETERS DONT_USE LIB_SLOW
+
+# FLOORPLAN
+
+# The die is sized from the netlist until the outline is frozen, then DIE_WIDTH and
+# DIE_HEIGHT hold it.
+export DIE_WIDTH ?=
+export DIE_HEIGHT ?=
+export TARGET_UTILIZATION = 0.55
+UTILIZATION_TOLERANCE = 0.03
+export ASPECT_RATIO = 1.3
+export CORE_MARGIN = 10
+# Timing-driven placement and repair grew the cells by some 23 % over the scan netlist at
+# the slow corner (slew limit, derates), all of which counts in the placed utilisation.
+export REPAIR_ALLOWANCE = 0.24
+export KEEPOUT_SIZE = 400
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+FLOORPLAN_VARS = DIE_WIDTH DIE_HEIGHT TARGET_UTILIZATION ASPECT_RATIO CORE_MARGIN \
+  REPAIR_ALLOWANCE KEEPOUT_SIZE MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER TAP_DISTANCE
+
+# MACROS
+
+export MACRO_HALO = 20
+export MACRO_EDGE_CHANNEL = 40
+export MACRO_STREET = 60
+export MACRO_TOP_PITCH = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export PLAYOUT_X = 40
+export PLAYOUT_READ_CHANNEL = 150
+export PLAYOUT_WRITE_CHANNEL = 60
+export HISTORY_WRITE_CHANNEL = 60
+MACROS_VARS = MACRO_HALO MACRO_EDGE_CHANNEL MACRO_STREET MACRO_TOP_PITCH MACRO_TOP_OFFSET \
+  PLAYOUT_X PLAYOUT_READ_CHANNEL PLAYOUT_WRITE_CHANNEL HISTORY_WRITE_CHANNEL
+
+# BLOCKAGES
+
+export TAP_DISTANCE = 14
+export CHANNEL_NARROW = 100
+export CHANNEL_WIDE = 240
+export CHANNEL_MOUTH_DEPTH = 30
+export KEEPOUT_ROW_MARGIN = 3
+BLOCKAGES_VARS = TAP_DISTANCE CHANNEL_NARROW CHANNEL_WIDE CHANNEL_MOUTH_DEPTH KEEPOUT_SIZE KEEPOUT_ROW_MARGIN MACRO_HALO
+
+# PINS
+
+export PIN_LAYER_VERTICAL = met2
+export PIN_LAYER_HORIZONTAL = met3
+export PIN_PITCH = 6
+PINS_VARS = PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_PITCH
+
+# POWER GRID
+
+export PDN_RAIL_WIDTH = 0.48
+export PDN_MET4_WIDTH = 3.2
+export PDN_MET4_PITCH = 108.8
+export PDN_MET5_WIDTH = 6.4
+export PDN_MET5_PITCH = 54.4
+export IR_ACTIVITY = 0.2
+export SRAM_POWER = 0.005
+PDN_VARS = PDN_RAIL_WIDTH PDN_MET4_WIDTH PDN_MET4_PITCH PDN_MET5_WIDTH PDN_MET5_PITCH
+
+# SCAN
+
+export SCAN_CHAINS = 16
+export SCAN_LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
+SCAN_VARS = SCAN_CHAINS SCAN_LOCKUP_CELL
+
+# PLACEMENT
+
+export PLACE_DENSITY = 0.62
+export PLACE_SEED = 1
+PLACE_VARS = PLACE_DENSITY PLACE_SEED
+
+# REPAIR
+
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_MARGIN = 0.0
+REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
