@@ -281,8 +281,8 @@ Frame strobe
 ``frame_strobe`` is a one-cycle pulse every 32 core cycles. After a core
 reset, and after a clock switch, the data path waits for the next strobe
 and then starts (or resumes) with frame count 0 in the cycle after it. A
-strobe while running that does not fall on frame count 0 is counted in
-``CNT_ALIGN`` and otherwise ignored.
+strobe while running is on time when the cycle after it has frame count
+0. One that is not is counted in ``CNT_ALIGN`` and otherwise ignored.
 
 Clock switch
 ------------
