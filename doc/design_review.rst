@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second reading of the plan against the
+requirements followed. Each row below is a fault that was shown with a
+concrete case. The plan and the specification carry the fix, and the last
+column names the test or run in this repository that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Writing the pair of frame t into slot (t div 2) mod K makes the slot
+       order a reflection of the ages. At K = 6 and t = 2 the slots hold
+       ages 1, 0, 5, 4, 3, 2, which no rotation of the coefficients can
+       follow, so every output is wrong for K above 2.
+     - serious
+     - The pair of frame t goes into slot (-(t div 2)) mod K, so slot q
+       holds age (q + t div 2) mod K and the coefficient row rotates by
+       t div 2.
+     - model test ``history`` for K = 2 to 6; WOLA unit testbench;
+       top-level ``workload`` run at K = 6
+   * - R2
+     - With a hop of 32 and a 64-point transform, a carrier in an odd bin
+       is multiplied by (-1) to the power t and lands half a channel away,
+       in the prototype's stop band.
+     - serious
+     - The rotators add pi k t to each carrier's phase (512 in the 10-bit
+       phase for odd k and odd t).
+     - model test ``tones`` over all 64 bins; ``workload`` run with odd
+       and even bins
+   * - R3
+     - The mode A half period of 4.521 ns leaves 21 ps for duty-cycle
+       error. OR and mux cells fall 0.14 to 0.27 ns slower than they rise
+       at ss, so the low phase at the root would be about 4.08 ns.
+     - serious
+     - The root path is built from inverting pairs with matched loads
+       (NAND combine, NAND test mux), and both phases at the root are
+       measured at every corner.
+     - clock mux unit testbench at 16 offsets each way; clock script on
+       the routed design
+   * - R4
+     - A core reset alone with write pointer 21 and read pointer 18 makes
+       the reader see 21 words in a 16-word FIFO and replay 18 stale ones.
+     - serious
+     - Either reset clears both pointers, each side synchronously in its
+       own domain, and ``ing_ready`` stays low until both sides are out of
+       reset.
+     - ingress unit testbench; top-level ``resets`` runs
+   * - R5
+     - A 0 shifted into the second stage of the core reset synchroniser
+       resets every core flop during shift, so scan_out reads zeros.
+     - serious
+     - In test mode each domain reset comes straight from its port.
+     - scan shift simulation through every chain
+   * - R6
+     - A ring reset alone in mode B returned the select to A and moved the
+       running core to 110.592 MHz. A core reset alone could leave both
+       branches enabled.
+     - serious
+     - The select register and both mux halves are reset by
+       ``core_rst_n`` alone, and the core leaves reset on ``samp_a``.
+     - ``resets`` runs in mode B; clock mux unit testbench
+   * - R7
+     - Three 479.78 um SRAM columns with 50 um streets and a 40 um margin
+       need 1,579 um against the 1,540 um planned.
+     - serious
+     - Region bounds follow from the LEF sizes and the channel rules, and
+       the die was resized.
+     - floorplan script and the floorplan check
+   * - R8
+     - The middle region held 50k cells in 0.58 to 0.77 mm2 while the west
+       region was at 29 %.
+     - serious
+     - Utilisation is counted on placeable area, and the regions are
+       balanced to about 50 to 60 % local density.
+     - placement density and the layout picture
+   * - R9
+     - A WOLA of 26k cells could shed only 19 % at K = 2 against the third
+       required.
+     - serious
+     - The WOLA is budgeted at 45k cells, 40k of them scaling with K.
+     - cell count by unit at the first synthesis, with K set from it
+   * - R10
+     - The met5 straps in the keep-out's band end at the keep-out and are
+       fed only from the west, with 2.9 times the drop of a strap fed at
+       both ends.
+     - minor
+     - Wider straps or more met4 ties in that band, fed from the west.
+     - sign-off ``ir`` at the typical corner with the stated sources
+   * - S1
+     - A packet cut short by an ingress reset left 7 of its words in the
+       bit-stream buffer, so every later symbol of the carrier was taken
+       one bit out of place until core reset.
+     - serious
+     - Each payload word holds whole symbols, and the symbol fetch sees a
+       packet only after its last word. A dropped or cut packet restores
+       the write pointer.
+     - ``errors`` run (cut and full packets, later packets checked
+       against the model); parser unit testbench
+   * - S2
+     - An ingress reset cleared the core-side read pointer asynchronously
+       while the parser was running, and a core reset dropped
+       ``ing_ready`` at any point of the pkt_clk period.
+     - serious
+     - A reset reaches another domain only as a synchronised level. Each
+       side clears its own pointer synchronously, and the minimum reset
+       length lets every domain see it.
+     - sign-off ``crossings`` (reset scheme); ``resets`` runs
+   * - S3
+     - A clock switch cut a frame short, so the IFFT took 40 of 64 points
+       and history words 20 to 31 kept an old pair for 12 frames.
+     - serious
+     - Frame timing holds the whole data path at a frame end, through
+       clock gates, switches the source and resumes on the next strobe,
+       so no state is lost.
+     - ``switch`` run, output compared with the model across the switch
+   * - S4
+     - After a core reset the history SRAMs still held old or random
+       pairs, which went to the DAC for 11 frames.
+     - serious
+     - Terms of frames before the restart are replaced by zero in the
+       substitution stage.
+     - WOLA unit testbench; ``workload`` run from reset against the model
+   * - S5
+     - After a reset the parser discarded up to the next ``ing_last``,
+       which is the last word of the first complete packet, so that packet
+       was lost.
+     - serious
+     - A new port ``ing_first`` marks the header, and after a reset the
+       parser discards only up to the next ``ing_first``.
+     - ``resets`` runs (a complete packet after each reset is played)
