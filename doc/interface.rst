@@ -361,7 +361,7 @@ Registers
    * - ``0x02``
      - ``STATUS``
      - RO
-     - 0
+     - ``0x8``
      - ``[0]`` source in use, ``[1]`` running, ``[2]`` switch in progress,
        ``[3]`` waiting for a strobe
    * - ``0x03``
@@ -435,7 +435,10 @@ Where requests meet
   carrier's next slot. Changing ``MOD`` or ``BIN`` while ``ENABLE`` is set
   gives undefined samples on that carrier alone; the others are unaffected.
 - Clearing ``ENABLE`` empties the carrier's buffer and resets its resampler
-  and rotator phase. Packets for it are then discarded.
+  and rotator phase in the carrier's next slot while the data path runs.
+  While the data path waits for a strobe, the buffer keeps its words, and a
+  carrier enabled again before the start plays them. Packets for a disabled
+  carrier are discarded.
 - Two enabled carriers with the same ``BIN``: the higher carrier number
   wins, and the other is not transmitted.
 - A packet word and a symbol fetch never address the same playout word in
