@@ -31,7 +31,9 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # BUILD
 
-synthesize
+# The inner stages beside the netlist guide the equivalence check and leave the netlist
+# as it is.
+synthesize -stages [file join [file dirname $env(SYNTH_NETLIST)] stages]
 report_results > $env(SYNTH_REPORTS)/synth_results.rpt
 report_cell_usage > $env(SYNTH_REPORTS)/synth_cells.rpt
 report_checks -path_count 20 > $env(SYNTH_REPORTS)/synth_paths.rpt

@@ -14,6 +14,10 @@ PNR_HOOKS = tools/hooks
 # The layout tool draws no pictures, so the open tool renders the DEF.
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# GDS MERGE
+
+GDS_RUN = klayout -zz
+
 # TOOL VERSIONS
 
 tool-versions:
@@ -22,3 +26,4 @@ tool-versions:
 	@poppy --version
 	@eqcheck --version
 	@openroad -version
+	@klayout -v
