@@ -12,20 +12,26 @@ MODES = mode_a mode_b shift
 SDC_FILES = $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 export FLOW_SDC ?= $(SDC_DIR)/$(DESIGN)_mode_a.sdc
 
-KIT = $(BUILD)/kit
+KIT = $(abspath $(BUILD)/kit)
 export SRAM_LIBS = $(SRAM_MASTERS:%=$(abspath $(KIT))/%.lib)
 export SRAM_LEFS = $(SRAM_MASTERS:%=$(abspath $(KIT))/%.lef)
 export NETLIST = $(BUILD)/synth/$(DESIGN).v
 export REPORTS = $(BUILD)/reports
+export SPEF_DIR = $(BUILD)/parasitics
+FINAL = $(BUILD)/final/$(DESIGN)
+VIEWS = $(BUILD)/views
 
-all: cell-count place power-grid congestion
+all: cell-count place power-grid congestion cts route gds views clock-report
 
 synth: $(NETLIST) cell-count
 floorplan: $(BUILD)/6_scan_swap.odb
 place: $(BUILD)/9_repair.odb place-reports
+cts: $(BUILD)/11_cts_repair.odb tree-reports
+route: $(FINAL).def route-reports
+gds: $(FINAL).gds
 
 .PHONY: all synth floorplan place place-reports power-grid congestion check-floorplan cell-count \
-  tool-versions clean FORCE
+  cts tree-reports route route-reports gds views clock-report tool-versions clean FORCE
 
 # KIT VIEWS
 
@@ -91,8 +97,96 @@ $(eval $(call stage,6_scan_swap,$(BUILD)/5_pdn.odb,scan_swap,$(SCAN_VARS)))
 $(eval $(call stage,7_place,$(BUILD)/6_scan_swap.odb,place,$(PLACE_VARS)))
 $(eval $(call stage,8_scan_stitch,$(BUILD)/7_place.odb,scan_stitch,$(SCAN_VARS)))
 $(eval $(call stage,9_repair,$(BUILD)/8_scan_stitch.odb,repair,$(REPAIR_VARS)))
+$(eval $(call stage,10_cts,$(BUILD)/9_repair.odb,cts,$(CTS_VARS)))
+$(eval $(call stage,11_cts_repair,$(BUILD)/10_cts.odb $(SDC_FILES),cts_repair,$(CTS_REPAIR_VARS)))
+$(eval $(call stage,12_global_route,$(BUILD)/11_cts_repair.odb $(SDC_FILES),global_route,$(GLOBAL_ROUTE_VARS)))
+$(eval $(call stage,13_antenna,$(BUILD)/12_global_route.odb,antenna,$(ANTENNA_VARS)))
+$(eval $(call stage,14_detail_route,$(BUILD)/13_antenna.odb,detail_route,$(DETAIL_ROUTE_VARS)))
+$(eval $(call stage,15_fill,$(BUILD)/14_detail_route.odb,fill,$(FILL_VARS)))
+$(eval $(call stage,16_eco,$(BUILD)/15_fill.odb $(SDC_FILES),eco,$(ECO_VARS)))
 
-# PLACEMENT REPORTS
+# FINAL LAYOUT
+
+# The routed database is written as the hand-off DEF, database and netlist before any
+# extraction reads it.
+KEY_FILES_final = flow/final.tcl flow/open.tcl $(BUILD)/16_eco.odb
+KEY_VARS_final = DESIGN
+
+$(FINAL).def: $(BUILD)/keys/final.key
+	@mkdir -p $(@D) $(BUILD)/logs
+	STAGE=final STEP=final STAGE_INPUT=$(BUILD)/16_eco.odb FINAL=$(FINAL) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -n 30 $(BUILD)/logs/final.log; false; }
+
+$(FINAL).gds: $(FINAL).def flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS)
+	$(GDS_RUN) -rd layout_def=$(FINAL).def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd tech=$(GDS_TECH) -rd out=$@.new -r flow/gds_merge.py \
+	  > $(BUILD)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/logs/gds.log; false; }
+	mv $@.new $@
+
+# HAND-OFF VIEWS
+
+# Each corner is extracted and modelled in a session of its own, with only that corner's
+# libraries loaded, so that no view takes another corner's delays.
+VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+VIEW_SDCS = $(MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+
+views: $(VIEWS)/$(DESIGN).lef $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL).def flow/extract.tcl
+	@mkdir -p $(@D)
+	STAGE=extract STEP=extract STAGE_INPUT=$(FINAL).odb CORNERS=$* SPEF=$@.new PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/extract.tcl > $(BUILD)/logs/extract_$*.log 2>&1 || { tail -n 30 $(BUILD)/logs/extract_$*.log; false; }
+	mv $@.new $@
+
+# The timing views come from constraints without the port drivers, which would count
+# into every arc of the model; the copies stand in the build folder.
+VIEW_SDC_DIR = $(BUILD)/views/constraints
+
+$(VIEW_SDC_DIR)/%: $(SDC_DIR)/%
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(SDC_FILES:$(SDC_DIR)/%=$(VIEW_SDC_DIR)/%)
+	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=$* SPEF_FILES=$< MODE_SDC=$(VIEW_SDC_DIR)/$(DESIGN)_mode_a.sdc \
+	  LIBERTY=$@.new PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_$*.log; false; }
+	mv $@.new $@
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef flow/views.tcl $(SDC_FILES)
+	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=slow SPEF_FILES=$< MODE_SDC=$(SDC_DIR)/$(DESIGN)_$*.sdc \
+	  SDC=$@.new PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_$*.log; false; }
+	mv $@.new $@
+
+$(VIEWS)/$(DESIGN).lef: $(FINAL).def flow/views.tcl
+	@mkdir -p $(@D)
+	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=typical ABSTRACT=$@.new PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_lef.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_lef.log; false; }
+	mv $@.new $@
+
+# CLOCK REPORT
+
+# The tree is measured at each corner in a session of its own, in both functional
+# modes, since mode B reaches the core root through the other mux branch. A miss keeps
+# its report beside the target and fails the rule.
+CLOCK_REPORTS = $(foreach m,mode_a mode_b,$(VIEW_CORNERS:%=$(REPORTS)/clock_$(m)_%.rpt))
+
+clock-report: $(CLOCK_REPORTS)
+
+define clock_report
+$(REPORTS)/clock_$(1)_%.rpt: $(VIEWS)/$(DESIGN)_%.spef flow/clock_report.tcl $(SDC_FILES)
+	@mkdir -p $$(@D)
+	STAGE=clock_report STEP=clock_report STAGE_INPUT=$(FINAL).odb SPEF_FILES=$$< \
+	  MODE_SDC=$(SDC_DIR)/$(DESIGN)_$(1).sdc \
+	  CLOCK_CORNER=$$* CLOCK_REPORT=$$@.new PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/clock_report.tcl > $(BUILD)/logs/clock_$(1)_$$*.log 2>&1; status=$$$$?; \
+	  if [ -f $$@.new ]; then cat $$@.new; else tail -n 30 $(BUILD)/logs/clock_$(1)_$$*.log; fi; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else mv -f $$@.new $$@.failed 2>/dev/null; exit 1; fi
+endef
+$(foreach m,mode_a mode_b,$(eval $(call clock_report,$(m))))
+
+# TIMING REPORTS
 
 PLACE_MODES = $(foreach m,$(MODES),$(if $(wildcard $(SDC_DIR)/$(DESIGN)_$(m).sdc),$(m)))
 
@@ -103,6 +197,38 @@ $(REPORTS)/place_%.rpt: $(BUILD)/9_repair.odb $(SDC_FILES) flow/report_timing.tc
 	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -n 30 $@.log; false; }
 	mv $@.log $@
 	grep -E '^(wns|tns|worst)' $@
+
+# After the tree each mode is timed with propagated clocks: on placement estimates after
+# the post-tree repair, on global routes, and on the extracted layout at the end.
+tree-reports: $(PLACE_MODES:%=$(REPORTS)/tree_%.rpt)
+route-reports: $(PLACE_MODES:%=$(REPORTS)/global_route_%.rpt) $(PLACE_MODES:%=$(REPORTS)/final_%.rpt) \
+  $(REPORTS)/final.png
+
+$(REPORTS)/tree_%.rpt: $(BUILD)/11_cts_repair.odb $(SDC_FILES) flow/report_timing.tcl
+	STAGE=report STEP=report_timing STAGE_INPUT=$< MODE_SDC=$(SDC_DIR)/$(DESIGN)_$*.sdc CLOCK_TREE_BUILT=1 \
+	  PARASITICS=placement PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -n 30 $@.log; false; }
+	mv $@.log $@
+	grep -E '^(wns|tns|worst|corner)' $@
+
+$(REPORTS)/global_route_%.rpt: $(BUILD)/12_global_route.odb $(SDC_FILES) flow/report_timing.tcl
+	STAGE=report STEP=report_timing STAGE_INPUT=$< MODE_SDC=$(SDC_DIR)/$(DESIGN)_$*.sdc CLOCK_TREE_BUILT=1 \
+	  PARASITICS=global_routing PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -n 30 $@.log; false; }
+	mv $@.log $@
+	grep -E '^(wns|tns|worst|corner)' $@
+
+$(REPORTS)/final_%.rpt: $(FINAL).def $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef $(SDC_FILES) \
+  flow/report_timing.tcl
+	STAGE=report STEP=report_timing STAGE_INPUT=$(FINAL).odb MODE_SDC=$(SDC_DIR)/$(DESIGN)_$*.sdc CLOCK_TREE_BUILT=1 \
+	  PARASITICS=extracted SPEF_FILES="$(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef" \
+	  PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -n 30 $@.log; false; }
+	mv $@.log $@
+	grep -E '^(wns|tns|worst|corner)' $@
+
+$(REPORTS)/final.png: $(FINAL).def flow/image.tcl
+	IMAGE_DEF=$(FINAL).def IMAGE=$@ $(IMAGE_RUN) flow/image.tcl > $(BUILD)/logs/final_image.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/final_image.log; false; }
 
 $(REPORTS)/place.png: $(BUILD)/9_repair.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/9_repair.def IMAGE=$@ $(IMAGE_RUN) flow/image.tcl > $(BUILD)/logs/image.log 2>&1 \
@@ -131,3 +257,7 @@ check-floorplan: $(BUILD)/9_repair.odb
 
 clean:
 	rm -rf $(BUILD)/*
+
+include tools/checks.mk
+include tools/sim.mk
+include check.mk

@@ -22,7 +22,15 @@ if {[string match *.v [lindex $::env(STAGE_INPUT) 0]]} {
   read_verilog [lindex $::env(STAGE_INPUT) 0]
   link_design $::env(DESIGN)
 } else {
-  read_db $::env(STAGE_INPUT)
+  read_db [lindex $::env(STAGE_INPUT) 0]
+}
+
+# Extracted parasitics go in ahead of the constraints, whose port budgets are taken
+# against the arrivals of the tree.
+if {[info exists ::env(SPEF_FILES)]} {
+  foreach corner $::env(CORNERS) spef $::env(SPEF_FILES) {
+    read_spef -corner $corner $spef
+  }
 }
 if {[info exists ::env(MODE_SDC)]} {
   read_sdc $::env(MODE_SDC)

@@ -113,3 +113,67 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_MARGIN = 0.0
 REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
+
+# CLOCK TREE
+
+# The root cells stand in the first row under the clock pins.
+export CTS_POCKET_DEPTH = 3
+# The tree builder spends skew on data paths unless it is bounded.
+export CTS_MAX_SKEW = 0.3
+export CTS_SMALL_BUFFER = sky130_fd_sc_hd__clkbuf_4
+CTS_VARS = CTS_POCKET_DEPTH CTS_MAX_SKEW CTS_SMALL_BUFFER TIE_CELL MACRO_HALO
+
+# The specification's targets: skew and insertion in ns for each clock, and the
+# narrowest pulse at the core root.
+export CLOCK_TARGETS = core 0.6 4.5 pkt_clk 0.8 4.0 ring_clk 0.8 4.0 samp_a 0.8 4.0 samp_b 0.8 4.0
+export CLOCK_PULSE_MIN = 4.5
+
+# POST-TREE REPAIR
+
+export HOLD_MARGIN = 0.12
+CTS_REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
+
+# GLOBAL ROUTE
+
+# The read channels between the history SRAMs are full of multiplier logic and SRAM pin
+# escapes, and overflow there with any cut of capacity (0.05 on met1 and met2 left 19
+# edges over), so the tracks are left whole.
+export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
+GLOBAL_ROUTE_VARS = GRT_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
+
+# ANTENNAS
+
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+ANTENNA_VARS = ANTENNA_DIODE ANTENNA_MARGIN TIE_CELL
+
+# DETAILED ROUTE
+
+export ROUTE_SEED = 0
+DETAIL_ROUTE_VARS = ROUTE_SEED
+
+# FILL
+
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+FILL_VARS = FILL_CELLS
+
+# ECO
+
+export ECO_HOLD_MARGIN = 0.05
+ECO_VARS = ECO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTE_SEED FILL_CELLS TIE_CELL
+
+# PARASITICS
+
+# The kit's extraction rules at maximum, nominal and minimum RC, for the slow, typical
+# and fast corners.
+RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_SLOW = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_TYPICAL = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+export RCX_RULES_FAST = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+VIEW_CORNERS = slow typical fast
+
+# GDS
+
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_MASTERS:%=$(SRAM_DIR)/gds/%.gds)
+GDS_TECH = $(PLATFORM_DIR)/sky130hd.lyt

@@ -1,0 +1,304 @@
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+proc db_inst {cell} {
+  return [[ord::get_db_block] findInst [get_full_name $cell]]
+}
+
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc output_net {cell} {
+  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+proc names {objects} {
+  set found [dict create]
+  foreach object $objects {
+    dict set found [get_full_name $object] 1
+  }
+  return $found
+}
+
+# CLOCK ROOTS
+
+# The root of each tree is the last cell of its test mux: the core's is where the SDC
+# defines the core clock, the others drive the registers of their port clock.
+set core_root [get_property [get_clocks core] sources]
+set source_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      lappend source_ports $source
+    }
+  }
+}
+lappend source_ports {*}[get_ports -quiet scan_clk]
+set root_pins [list $core_root]
+foreach clock [get_clocks {pkt_clk ring_clk}] {
+  set sink [lindex [all_registers -clock $clock -clock_pins] 0]
+  lappend root_pins [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+}
+
+# The root cells are those on the way from the clock ports to the roots: source test
+# muxes, the glitch-free mux and the core test mux.
+set on_root_path [names [get_fanin -to $root_pins -only_cells -trace_arcs all]]
+set root_cells {}
+foreach cell [get_fanout -from $source_ports -only_cells -trace_arcs all] {
+  if {[get_full_name $cell] ne "" && [dict exists $on_root_path [get_full_name $cell]]} {
+    lappend root_cells $cell
+  }
+}
+set root_names [names $root_cells]
+
+# The branch registers of samp_a and samp_b are the mux's own synchronisers, which no
+# core register shares.
+set core_registers [names [all_registers -clock core]]
+set branch_registers {}
+foreach clock [get_clocks {samp_a samp_b}] {
+  foreach cell [all_registers -clock $clock] {
+    if {![dict exists $core_registers [get_full_name $cell]]} {
+      lappend branch_registers $cell
+    }
+  }
+}
+
+# The test inverters that feed nothing but root cells go with them.
+foreach cell $root_cells {
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {$driver eq "" || [dict exists $root_names [get_full_name [get_property $driver instance]]]} {
+      continue
+    }
+    set only_roots 1
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if {![dict exists $root_names [get_full_name [get_property $load instance]]]} {
+        set only_roots 0
+      }
+    }
+    if {$only_roots} {
+      lappend root_cells [get_property $driver instance]
+      dict set root_names [get_full_name [get_property $driver instance]] 1
+    }
+  }
+}
+
+# The roots stand in a row under the clock pins, in the order of the root path, so
+# that no source crosses the die ahead of the mux and each stage drives a few microns
+# of wire: the phases of the core clock depend on it.
+set level [dict create]
+foreach cell $root_cells {
+  dict set level [get_full_name $cell] 0
+}
+for {set pass 0} {$pass < [llength $root_cells]} {incr pass} {
+  foreach cell $root_cells {
+    set deepest 0
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      if {$driver ne "" && [dict exists $level [get_full_name [get_property $driver instance]]]} {
+        set deepest [expr {max($deepest, [dict get $level [get_full_name [get_property $driver instance]]] + 1)}]
+      }
+    }
+    dict set level [get_full_name $cell] $deepest
+  }
+}
+set ordered {}
+dict for {name depth} $level {
+  lappend ordered [list $name $depth]
+}
+set ordered [lsort -integer -index 1 [lsort -dictionary -index 0 $ordered]]
+set pin_x {}
+foreach port $source_ports {
+  lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
+  lappend pin_x [expr {$x / double($dbu)}]
+}
+set width 0.0
+foreach pair $ordered {
+  set width [expr {$width + [[[$block findInst [lindex $pair 0]] getMaster] getWidth] / double($dbu)}]
+}
+set core [$block getCoreArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x] - $width) / 2.0}]
+set y [expr {[$core yMax] / double($dbu) - $row_height}]
+foreach pair $ordered {
+  set inst [$block findInst [lindex $pair 0]]
+  place_at $inst $x $y
+  set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+}
+foreach cell $branch_registers {
+  place_at [db_inst $cell] [expr {$x - $width / 2.0}] [expr {$y - $row_height}]
+}
+puts [format "clock roots: %d cells in %.1f um and %d branch registers under the clock pins" \
+  [llength $root_cells] $width [llength $branch_registers]]
+
+# The root path is built from matched inverting pairs whose sizes set the high and
+# low phase of the core clock, so no step may resize or replace them.
+set fixed_root_cells {}
+foreach cell $root_cells {
+  if {![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+    lappend fixed_root_cells $cell
+  }
+}
+set_dont_touch $fixed_root_cells
+
+# SRAM CAPTURE FLOPS
+
+# The flops that take an SRAM's read data stand at its read pins, each beside the pin
+# of its bit, with the logic between them: the data comes only after the falling edge,
+# and the flops share their leaf with the SRAM's read clock below.
+set halo [expr {$::env(MACRO_HALO) + 2}]
+set srams [get_cells -filter "is_memory"]
+foreach sram $srams {
+  set box [[db_inst $sram] getBBox]
+  set sram_top [expr {[$box yMax] / double($dbu)}]
+  set sram_bottom [expr {[$box yMin] / double($dbu)}]
+  foreach data_pin [get_pins [get_full_name $sram]/dout1*] {
+    lassign [[$block findITerm [get_full_name $data_pin]] getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set y [expr {$y - $sram_bottom < $sram_top - $y ? $sram_bottom - $halo : $sram_top + $halo}]
+    foreach cell [get_fanout -from $data_pin -only_cells] {
+      if {[get_full_name $cell] ne [get_full_name $sram]} {
+        place_at [db_inst $cell] $x $y
+      }
+    }
+  }
+}
+
+# CLOCK GATES
+
+# Each data-path clock gate stands at the centre of its loads, where its branch of the
+# tree starts. Gates that drive other gates follow once those have moved.
+set gates {}
+foreach cell [get_cells -filter "is_clock_gate"] {
+  if {![dict exists $root_names [get_full_name $cell]]} {
+    lappend gates $cell
+  }
+}
+set gate_names [names $gates]
+foreach pass {leaf upper} {
+  foreach gate $gates {
+    set loads [get_pins -of_objects [output_net $gate] -filter "direction == input"]
+    set drives_gate 0
+    foreach load $loads {
+      if {[dict exists $gate_names [get_full_name [get_property $load instance]]]} {
+        set drives_gate 1
+      }
+    }
+    if {$drives_gate != ($pass eq "upper")} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[$block findITerm [get_full_name $load]] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    place_at [db_inst $gate] [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]
+  }
+}
+
+detailed_placement
+check_placement
+
+# TREES
+
+# The branch registers and the SRAM read clock pins come off their nets while the trees
+# are built: the registers would be balanced against the whole core behind the mux, and
+# the SRAMs would get a leaf of their own away from their capture flops.
+set root_nets [names [lmap pin $root_pins {get_nets -of_objects $pin}]]
+set detached {}
+foreach cell $root_cells {
+  set net [output_net $cell]
+  if {[llength $net] != 1 || [dict exists $root_nets [get_full_name $net]]} {
+    continue
+  }
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {![dict exists $root_names [get_full_name [get_property $load instance]]]} {
+      lappend detached [list [get_full_name $load] [get_full_name $net] branch]
+    }
+  }
+}
+foreach sram $srams {
+  set pin [get_pins [get_full_name $sram]/clk1]
+  lappend detached [list [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] sram]
+}
+foreach entry $detached {
+  [$block findITerm [lindex $entry 0]] disconnect
+}
+
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+
+# BRANCH REGISTERS
+
+# Each source's branch registers get a clock buffer of their own behind the source root,
+# since a clock of so few registers gets no tree.
+set branch_loads [dict create]
+foreach entry $detached {
+  lassign $entry pin net kind
+  if {$kind eq "branch"} {
+    [$block findITerm $pin] connect [$block findNet $net]
+    dict lappend branch_loads $net $pin
+  }
+}
+dict for {net pins} $branch_loads {
+  insert_buffer -buffer_cell $::env(CTS_SMALL_BUFFER) -load_pins [get_pins $pins] \
+    -buffer_name branch_clock -net_name branch_clock
+}
+
+# SRAM READ CLOCKS
+
+# Each read clock pin goes onto the nearest leaf of its capture flops, so that the SRAM
+# and the flops that take its data are clocked alike.
+foreach entry $detached {
+  lassign $entry pin net kind
+  if {$kind ne "sram"} {
+    continue
+  }
+  set sram [get_full_name [get_property [get_pins $pin] instance]]
+  lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
+  set leaf ""
+  set nearest inf
+  foreach data [get_fanout -from [get_pins $sram/dout1*] -endpoints_only] {
+    set clock_pin [get_pins -of_objects [get_property $data instance] -filter "is_register_clock"]
+    set driver [[$block findNet [get_full_name [get_nets -of_objects $clock_pin]]] getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set leaf [$driver getNet]
+    }
+  }
+  if {$leaf eq ""} {
+    error "$pin has no capture flops"
+  }
+  [$block findITerm $pin] connect $leaf
+  puts [format "sram read clock %-45s on %-30s %7.1f um from its driver" $pin [$leaf getName] $nearest]
+}
+
+detailed_placement
+check_placement
+source flow/supplies.tcl
+
+# FIGURES
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts
+foreach corner $::env(CORNERS) {
+  report_clock_latency -corner $corner -digits 3
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+source flow/save.tcl

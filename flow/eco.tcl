@@ -1,0 +1,89 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+set_propagated_clock [all_clocks]
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set block [ord::get_db_block]
+
+# PARASITICS
+
+# Each corner gets the extraction of its own rules, so that the slow corner is timed
+# with the most and the fast one with the least capacitance.
+file mkdir $::env(SPEF_DIR)
+foreach corner $::env(CORNERS) {
+  extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner])
+  write_spef $::env(SPEF_DIR)/eco_$corner.spef
+  read_spef -corner $corner $::env(SPEF_DIR)/eco_$corner.spef
+}
+
+# MISSES
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "before the round: setup %.3f ns, hold %.3f ns, limit violations %d" $setup $hold $limits]
+
+if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+  puts "nothing to mend"
+} else {
+
+  # ROUND
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # Only the new and resized cells may move; the rest stay where they were routed.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The wires of every net whose pins were added, moved or resized are drawn again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets drawn again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS)/eco_drc.rpt -or_seed $::env(ROUTE_SEED)
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  source flow/supplies.tcl
+  drt::check_drc -output_file $::env(REPORTS)/eco_drc.rpt
+  set violations [regexp -all {violation type} [read [open $::env(REPORTS)/eco_drc.rpt]]]
+  puts "router violations: $violations"
+  if {$violations > 0} {
+    error "the router left $violations violations: see $::env(REPORTS)/eco_drc.rpt"
+  }
+}
+
+source flow/save.tcl
