@@ -98,7 +98,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=switch",
+      "+test=errors",
+      "+test=registers",
+      "+test=loops",
+      "+test=resets +reset=core",
+      "+test=resets +reset=pkt",
+      "+test=resets +reset=ring",
+      "+test=resets +reset=min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",

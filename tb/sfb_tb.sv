@@ -6,10 +6,11 @@ module sfb_tb;
 
   localparam int WRITES_MAX = 512;
   localparam int WORDS_MAX = 8192;
-  localparam int SAMPLES_MAX = 16384;
+  localparam int SAMPLES_MAX = 40000;
   localparam int STEPS_MAX = 4096;
   localparam int MISMATCH_PRINT_LIMIT = 40;
   localparam int RING_TIMEOUT = 250;
+  localparam int START_LATENCY = 112;
 
   // REGISTERS
 
@@ -53,6 +54,7 @@ module sfb_tb;
   localparam logic [7:0] OP_SWITCH = 8'h0D;
   localparam logic [7:0] OP_FIGURE = 8'h0E;
   localparam logic [7:0] OP_WAIT_FRAMES = 8'h0F;
+  localparam logic [7:0] OP_SKIP = 8'h10;
 
   // PACKET WORD FLAGS
   localparam int W_LAST = 32;
@@ -178,9 +180,9 @@ module sfb_tb;
   logic        ring_din_strobe = 1'b0;
   logic [7:0]  ring_dout;
   logic        ring_dout_strobe;
-  logic        core_rst_n = 1'b0;
-  logic        pkt_rst_n = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        pkt_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [15:0] scan_in = '0;
@@ -300,6 +302,8 @@ module sfb_tb;
     for (int i = 1; i <= word_count; i++)
       framer_queue.push_back(word_mem[i]);
     expected_index = 0;
+    skip_first = -1;
+    skip_last = -2;
     $display("%s: case %s, %0d register writes, %0d packet words, %0d samples, %0d steps",
              now(), name, write_count, word_count, expected_count, step_count);
   endtask
@@ -383,12 +387,13 @@ module sfb_tb;
   bit drop_ok = 1'b0;
   bit out_paused = 1'b0;
   int expected_index = 0;
+  int skip_first = -1;
+  int skip_last = -2;
   int sample_misses = 0;
   int first_miss = -1;
   int last_miss = -1;
   int out_samples = 0;
   int start_latency = -1;
-  int first_latency = -1;
   longint first_valid_cycle = 0;
   longint last_valid_cycle = 0;
   int run_valid = 0;
@@ -414,6 +419,7 @@ module sfb_tb;
 
   function automatic void monitor_sample();
     logic [31:0] want;
+    bit skipped;
     if (!monitor_on)
       return;
     if ($isunknown(if_valid) || $isunknown(if_frame)) begin
@@ -429,10 +435,9 @@ module sfb_tb;
         out_running = 1'b1;
         start_latency = int'(core_cycle - strobe_start_cycle) - 1;
         $display("%s: output started, %0d core cycles after the registered strobe", now(), start_latency);
-        if (first_latency < 0)
-          first_latency = start_latency;
-        else if (start_latency != first_latency)
-          fail($sformatf("start latency %0d after a restart, %0d at the first start", start_latency, first_latency));
+        checks++;
+        if (start_latency != START_LATENCY)
+          fail($sformatf("start latency %0d core cycles, expected %0d", start_latency, START_LATENCY));
       end
       if (out_paused) begin
         out_paused = 1'b0;
@@ -440,8 +445,10 @@ module sfb_tb;
       end
       if (expected_on && expected_index < expected_count) begin
         want = expected_mem[expected_index + 1];
-        checks++;
-        if ({if_i, if_q} !== want) begin
+        skipped = expected_index / 32 >= skip_first && expected_index / 32 <= skip_last;
+        if (!skipped)
+          checks++;
+        if (!skipped && {if_i, if_q} !== want) begin
           if (sample_misses == 0)
             first_miss = expected_index;
           last_miss = expected_index;
@@ -453,7 +460,10 @@ module sfb_tb;
         if (if_frame !== (expected_index % 32 == 0))
           fail($sformatf("case %s sample %0d: if_frame %0b", case_name, expected_index, if_frame));
         expected_index++;
-        if (expected_index == expected_count)
+        if (expected_index == expected_count && skip_last >= skip_first)
+          $display("%s: case %s, all %0d samples compared but frames %0d to %0d, %0d differ (first %0d, last %0d)",
+                   now(), case_name, expected_count, skip_first, skip_last, sample_misses, first_miss, last_miss);
+        else if (expected_index == expected_count)
           $display("%s: case %s, all %0d samples compared, %0d differ (first %0d, last %0d)", now(), case_name,
                    expected_count, sample_misses, first_miss, last_miss);
       end else if (if_frame !== (out_samples % 32 == 0)) begin
@@ -813,12 +823,7 @@ module sfb_tb;
     end
   endtask
 
-  task automatic power_on();
-    core_rst_n = 1'b0;
-    pkt_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    monitor_on = 1'b0;
-    #(random_real(400.0, 520.0));
+  task automatic power_release();
     for (int order = 0; order < 3; order++) begin
       #(random_real(0.0, 30.0));
       case ((order + int'(seed)) % 3)
@@ -827,12 +832,39 @@ module sfb_tb;
         default: ring_rst_n = 1'b1;
       endcase
     end
+  endtask
+
+  // The simulator applies an asynchronous reset only on a falling edge, and flops behind the data
+  // path's clock gates see no clock edge in reset. The resets therefore start high and fall a few
+  // ns later, and fall a second time once the first release has set every reset synchroniser,
+  // whose start value may already be low and then gives no edge. The clocks start only after the
+  // first fall, so that no clock edge meets the state from before any reset.
+  task automatic power_on();
+    int waited;
+    monitor_on = 1'b0;
     core_rst_n = 1'b1;
     pkt_rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    wait_ring_cycles(20);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      #(random_real(2.0, 6.0));
+      core_rst_n = 1'b0;
+      pkt_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      clocks_go = 1'b1;
+      #(random_real(400.0, 520.0));
+      power_release();
+      waited = 0;
+      while (pulse == 0 && ing_ready !== 1'b1 && waited < 64) begin
+        @(negedge pkt_clk);
+        waited++;
+      end
+      if (pulse == 0 && ing_ready !== 1'b1)
+        fail("ing_ready not high after the first power-on reset");
+      wait_ring_cycles(pulse == 0 ? 8 : 20);
+    end
     monitor_restart();
     monitor_on = 1'b1;
+    reg_check(ADDR_STATUS, 32'hFFFF_FFFF, {28'h0, STATUS_WAITING});
     framer_on = 1'b1;
   endtask
 
@@ -935,6 +967,10 @@ module sfb_tb;
         OP_READ_ERROR: reg_expect_error(1'b0, op[71:64], 32'h0);
         OP_WAIT_FRAME: wait_out_frame(int'(op[31:0]));
         OP_WAIT_FRAMES: wait_out_frame(out_frame() + int'(op[31:0]));
+        OP_SKIP: begin
+          skip_first = int'(op[31:0]);
+          skip_last = int'(op[63:32]);
+        end
         OP_PREFILL: framer_drain();
         OP_BARRIER: framer_open_barrier();
         OP_START: start_output(op[0]);
@@ -1423,7 +1459,6 @@ module sfb_tb;
     $display("run %s %s, seed %0d, samp_a %0.3f ns, samp_b %0.3f ns, pkt_clk %0.3f ns, ring_clk %0.3f ns",
              test_name, test_name == "resets" ? reset_name : "-", seed, period_a, period_b, period_pkt,
              period_ring);
-    clocks_go = 1'b1;
     power_on();
     case (test_name)
       "workload", "random_start": begin
@@ -1431,7 +1466,7 @@ module sfb_tb;
         framer_gap_percent = 5;
         next_case = "workload";
       end
-      "switch", "errors", "registers": next_case = test_name;
+      "switch", "playout", "errors", "registers": next_case = test_name;
       "loops": next_case = "loops_1";
       "resets": begin
         case (reset_name)

@@ -53,6 +53,7 @@ OP_HOOK = 0x0C
 OP_SWITCH = 0x0D
 OP_FIGURE = 0x0E
 OP_WAIT_FRAMES = 0x0F
+OP_SKIP = 0x10
 
 W_LAST = 1 << 32
 W_FIRST = 1 << 33
@@ -433,6 +434,68 @@ def resets_min(rng):
     return [case]
 
 
+def playout(rng):
+    """A long run at the top rate, in which the pointers of the 32APSK carriers pass the end of
+    their modulo-96 range and the small fine offsets turn the rotators a whole turn. Carrier 14
+    is disabled near the end, after which its bin must read zero."""
+    config = model.Config()
+    plan = (
+        (0, 3, TOP_RATE, 0x0040),
+        (5, 3, TOP_RATE, 0xFFB7),
+        (9, 3, TOP_RATE - 0x1234, 0x9E1D),
+        (14, 0, TOP_RATE, 0x00C5),
+        (19, 1, TOP_RATE - 0x30000, 0xFF3A),
+        (23, 2, TOP_RATE, 0x4F00),
+        (27, 3, TOP_RATE, 0x7FFF),
+        (31, 2, TOP_RATE >> 1, 0xC001),
+    )
+    bins = rng.sample(range(model.BINS), len(plan))
+    for (carrier, mod, rate, fine), bin_number in zip(plan, bins):
+        config.set_carrier(carrier, mod=mod, bin=bin_number, rate=rate, fine=fine)
+    case = Case("playout", config)
+    case.configure()
+    frames = 1220
+    extra = FRAMES_PER_ACCESS * 10 + 8
+
+    # Carrier 14 gets one packet that lasts the whole run, so that no packet or underflow of it
+    # falls near the frame in which it is disabled.
+    parked = 14
+    words = [header(rng, parked, 0)] + [rng.getrandbits(32) for _ in range(40)]
+    case.send(model.Packet(words, available=0), 0)
+    case.due(parked, None)
+    for index, (carrier, *_) in enumerate(plan):
+        if carrier != parked:
+            schedule(case, rng, carrier, frames + extra, [1, 2, 4] if index % 2 else [3, 1])
+    merge_by_release(case)
+
+    # The write lands between output frame ``off`` and data path frame ``deadline``; from 13
+    # frames later on, the WOLA history holds no frame with carrier 14.
+    off = 1000
+    deadline = off + 14
+    resume = deadline + 14
+    case.step(OP_PREFILL)
+    case.read(ADDR_STATUS, STATUS_WAITING, 0xF)
+    case.read(ADDR_STATE + parked, 40, 0x7F)
+    case.step(OP_SKIP, value=off, mask=resume - 1)
+    case.step(OP_START, value=0)
+    case.step(OP_WAIT_FRAME, value=off)
+    case.step(OP_DEADLINE, value=deadline)
+    case.write(ADDR_CFG + parked, cfg_value(False, config.mod[parked], config.bin[parked]))
+    case.step(OP_DEADLINE, value=0)
+    case.step(OP_WAIT_FRAMES, value=2)
+    case.read(ADDR_STATE + parked, 0, 0x7F)
+    case.step(OP_FINISH)
+    result, stable = case.run_model(frames, extra)
+
+    after = model.Config.from_registers(config.registers())
+    after.enable[parked] = False
+    packets = sorted(case.packets, key=lambda packet: packet.available)
+    tail = model.run(after, packets, frames).output
+    case.expected = case.expected[:FRAME * off] + tail[FRAME * off:]
+    post_checks(case, result, stable, [carrier for carrier, *_ in plan[:3]], frames, extra, STATUS_RUNNING)
+    return [case]
+
+
 def errors(rng):
     config = model.Config()
     config.set_carrier(0, mod=0, bin=3, rate=TOP_RATE, fine=rng.getrandbits(16))
@@ -495,6 +558,12 @@ def errors(rng):
 
     good(6, 2)
 
+    # Carrier 10 is filled and disabled before the start, so the model never enables it. Its bin
+    # is carrier 0's, where a carrier that played would win.
+    parked = 10
+    parked_cfg = cfg_value(True, 2, config.bin[0])
+    case.send(packet(parked, 5), 0, model_sees=False, barrier=True)
+
     # PACKETS IN THE RUN
     for carrier, words in ((0, [1, 2]), (1, [2]), (2, [1]), (5, [1]), (6, [1, 2]), (8, [1])):
         per_word = model.SYMBOLS_PER_WORD[config.mod[carrier]]
@@ -517,7 +586,21 @@ def errors(rng):
     case.send(packet(7, 2), 0, model_sees=False, barrier=True)
     case.send(packet(7, 2), 0, model_sees=False, barrier=True)
 
+    # ENABLE CLEARED WHILE WAITING
+    case.write(ADDR_CFG + 2, cfg_value(False, config.mod[2], config.bin[2]))
+    case.read(ADDR_STATE + 2, carriers[2].fill, 0x7F)
+    case.write(ADDR_CFG + 2, cfg_value(True, config.mod[2], config.bin[2]))
+    case.read(ADDR_STATE + 2, carriers[2].fill, 0x7F)
+    case.write(ADDR_CFG + parked, parked_cfg)
+    case.step(OP_BARRIER)
+    case.read(ADDR_STATE + parked, 5, 0x7F)
+    case.write(ADDR_CFG + parked, parked_cfg & ~1)
+    case.read(ADDR_STATE + parked, 5, 0x7F)
+    case.read(ADDR_CNT["CNT_DISABLED"], 0)
+
     case.step(OP_START, value=0)
+    case.step(OP_WAIT_FRAME, value=2)
+    case.read(ADDR_STATE + parked, 0, 0x7F)
     case.step(OP_WAIT_FRAME, value=30)
     case.step(OP_ALIGN, value=7)
     case.step(OP_FINISH)
@@ -563,6 +646,10 @@ LOOP_SETTINGS = (
     dict(fill_target=20, kp=0, ki=2, kf=0, kt=15, fill_en=False, ts_en=True, stamp=20000, first_words=0),
     # fill alone, against a target above every fill
     dict(fill_target=63, kp=3, ki=0, kf=15, kt=0, fill_en=True, ts_en=False, stamp=0, first_words=2),
+    # both loops at full gain, each timestamp error of the sign of the fill error, so that their
+    # sum leaves the 24-bit range both ways
+    dict(fill_target=26, kp=2, ki=6, kf=15, kt=15, fill_en=True, ts_en=True, stamp=20000, first_words=0,
+         stamp_follows_fill=True),
 )
 
 
@@ -593,6 +680,8 @@ def loop_case(rng, name, setting, last):
         first = setting["first_words"]
         sizes = [first, total - first] if first else [total]
         stamp = rng.randint(-setting["stamp"], setting["stamp"])
+        if setting.get("stamp_follows_fill"):
+            stamp = -setting["stamp"] if total > setting["fill_target"] else setting["stamp"]
         for size in sizes:
             words = [header(rng, carrier, stamp + rng.randint(-4, 4))]
             words += [rng.getrandbits(32) for _ in range(size)]
@@ -677,17 +766,25 @@ def registers(rng):
     for name in ("CNT_BAD", "CNT_DISABLED", "CNT_CUT", "CNT_FULL"):
         case.write(ADDR_CNT[name], rng.getrandbits(32))
         case.read(ADDR_CNT[name], 0)
+
+    # ENABLE CLEARED WHILE WAITING
+    # The data path never starts in this case, so the buffer keeps its words.
     case.write(ADDR_CFG + 0, 0)
-    case.read(ADDR_STATE + 0, 0, 0x7F)
+    case.read(ADDR_STATE + 0, 48, 0x7F)
+    case.write(ADDR_CFG + 0, cfg_value(True, 0, 0))
+    case.read(ADDR_STATE + 0, 48, 0x7F)
+    case.write(ADDR_CFG + 0, 0)
 
     # RING PATHS
     case.step(OP_HOOK, value=1)
+    case.read(ADDR_STATE + 0, 48, 0x7F)
     case.step(OP_HOOK, value=2)
     case.read(ADDR_ID, ID_VALUE)
+    case.read(ADDR_STATE + 0, 0)
     return [case]
 
 
-GENERATORS = (workload, switch, errors, registers, loops, resets_core, resets_pkt, resets_ring, resets_min)
+GENERATORS = (workload, switch, playout, errors, registers, loops, resets_core, resets_pkt, resets_ring, resets_min)
 
 
 def main():
