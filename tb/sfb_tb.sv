@@ -75,7 +75,7 @@ module sfb_tb;
   real period_pkt = 16.0;
   real period_ring = 40.0;
   real period_scan = 40.0;
-  real watchdog_us = 2500.0;
+  real watchdog_us = 4000.0;
 
   // CLOCKS
 
@@ -86,6 +86,8 @@ module sfb_tb;
   logic scan_clk = 1'b0;
   bit clocks_go = 1'b0;
   bit clocks_on = 1'b1;
+  bit samples_on = 1'b1;
+  bit scan_follows_ring = 1'b0;
   real phase_a;
   real phase_b;
   real phase_pkt;
@@ -96,7 +98,7 @@ module sfb_tb;
     wait (clocks_go);
     #(phase_a);
     while (clocks_on) begin
-      samp_a = ~samp_a;
+      samp_a = samples_on ? ~samp_a : 1'b0;
       #(period_a / 2.0);
     end
   end
@@ -105,7 +107,7 @@ module sfb_tb;
     wait (clocks_go);
     #(phase_b);
     while (clocks_on) begin
-      samp_b = ~samp_b;
+      samp_b = samples_on ? ~samp_b : 1'b0;
       #(period_b / 2.0);
     end
   end
@@ -124,6 +126,8 @@ module sfb_tb;
     #(phase_ring);
     while (clocks_on) begin
       ring_clk = ~ring_clk;
+      if (scan_follows_ring)
+        scan_clk = ring_clk;
       #(period_ring / 2.0);
     end
   end
@@ -132,7 +136,8 @@ module sfb_tb;
     wait (clocks_go);
     #(phase_scan);
     while (clocks_on) begin
-      scan_clk = ~scan_clk;
+      if (!scan_follows_ring)
+        scan_clk = ~scan_clk;
       #(period_scan / 2.0);
     end
   end
@@ -381,6 +386,7 @@ module sfb_tb;
   // OUTPUT MONITOR
 
   bit monitor_on = 1'b0;
+  bit output_on = 1'b1;
   bit expected_on = 1'b0;
   bit out_expect_low = 1'b1;
   bit out_running = 1'b0;
@@ -420,7 +426,7 @@ module sfb_tb;
   function automatic void monitor_sample();
     logic [31:0] want;
     bit skipped;
-    if (!monitor_on)
+    if (!monitor_on || !output_on)
       return;
     if ($isunknown(if_valid) || $isunknown(if_frame)) begin
       fail("if_valid or if_frame unknown");
@@ -1245,6 +1251,8 @@ module sfb_tb;
       ring_forwarding();
     else if (test_name == "registers" && hook == 2)
       core_reset_errors();
+    else if (test_name == "registers" && hook == 3)
+      test_mode_access();
     else
       fail($sformatf("case %s: no hook %0d in run %s", case_name, hook, test_name));
   endtask
@@ -1296,6 +1304,44 @@ module sfb_tb;
     wait_ring_cycles(16);
     reg_check(ADDR_LOOP, 32'hFFFF_FFFF, LOOP_RESET);
     reg_check(ADDR_RATE + 8'd31, 32'hFFFF_FFFF, 32'h0);
+  endtask
+
+  // TEST MODE
+
+  // In test mode scan_clk drives every root and each reset acts straight from its port. The sample
+  // clocks stop and scan_clk follows ring_clk, so a core register answers only through scan_clk.
+  task automatic test_mode_access();
+    output_on = 1'b0;
+    strobe_on = 1'b0;
+    frame_strobe = 1'b0;
+    wait_ring_cycles(4);
+    samples_on = 1'b0;
+    scan_follows_ring = 1'b1;
+    wait_ring_cycles(4);
+    test_mode = 1'b1;
+    wait_ring_cycles(4);
+    reg_write(ADDR_LOOP, 32'h0205_A31C);
+    reg_check(ADDR_LOOP, 32'hFFFF_FFFF, 32'h0205_A31C);
+    reg_check(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    // no synchroniser on the reset
+    core_rst_n = 1'b0;
+    wait_ring_cycles(2);
+    reg_expect_error(1'b0, ADDR_LOOP, 32'h0);
+    core_rst_n = 1'b1;
+    wait_ring_cycles(2);
+    reg_check(ADDR_LOOP, 32'hFFFF_FFFF, LOOP_RESET);
+    reg_check(ADDR_CFG + 8'd7, 32'hFFFF_FFFF, 32'h0);
+
+    // back to the functional clocks
+    test_mode = 1'b0;
+    wait_ring_cycles(2);
+    scan_follows_ring = 1'b0;
+    samples_on = 1'b1;
+    hold_resets(1'b1, 1'b1, 1'b1, random_real(400.0, 480.0));
+    output_on = 1'b1;
+    wait_ring_cycles(16);
+    reg_check(ADDR_STATUS, 32'hFFFF_FFFF, {28'h0, STATUS_WAITING});
   endtask
 
   // MINIMUM-LENGTH RESET SWEEP

@@ -435,9 +435,8 @@ def resets_min(rng):
 
 
 def playout(rng):
-    """A long run at the top rate, in which the pointers of the 32APSK carriers pass the end of
-    their modulo-96 range and the small fine offsets turn the rotators a whole turn. Carrier 14
-    is disabled near the end, after which its bin must read zero."""
+    """Pointers of the 32APSK carriers past the end of their modulo-96 range, rotators a whole
+    turn round on small fine offsets, and carrier 14 disabled near the end."""
     config = model.Config()
     plan = (
         (0, 3, TOP_RATE, 0x0040),
@@ -448,6 +447,7 @@ def playout(rng):
         (23, 2, TOP_RATE, 0x4F00),
         (27, 3, TOP_RATE, 0x7FFF),
         (31, 2, TOP_RATE >> 1, 0xC001),
+        (11, 0, TOP_RATE >> 4, 0x0123),
     )
     bins = rng.sample(range(model.BINS), len(plan))
     for (carrier, mod, rate, fine), bin_number in zip(plan, bins):
@@ -463,8 +463,16 @@ def playout(rng):
     words = [header(rng, parked, 0)] + [rng.getrandbits(32) for _ in range(40)]
     case.send(model.Packet(words, available=0), 0)
     case.due(parked, None)
+    # Carrier 11 plays a word every 512 frames. It has moved to word 1, in the second playout
+    # SRAM, when two packets fill it and the second is dropped on the full buffer: the parser
+    # then points at that unplayed word without writing it.
+    slow = 11
+    for release, count in ((0, 2), (520, 46), (520, 4)):
+        words = [header(rng, slow, release)] + [rng.getrandbits(32) for _ in range(count)]
+        case.send(model.Packet(words, available=release), release)
+        case.due(slow, None)
     for index, (carrier, *_) in enumerate(plan):
-        if carrier != parked:
+        if carrier not in (parked, slow):
             schedule(case, rng, carrier, frames + extra, [1, 2, 4] if index % 2 else [3, 1])
     merge_by_release(case)
 
@@ -650,6 +658,10 @@ LOOP_SETTINGS = (
     # sum leaves the 24-bit range both ways
     dict(fill_target=26, kp=2, ki=6, kf=15, kt=15, fill_en=True, ts_en=True, stamp=20000, first_words=0,
          stamp_follows_fill=True),
+    # full buffers near the top rate and timestamps far ahead: the timestamp term sits at -2^23
+    # and the rate follows it to the last bit for hundreds of frames
+    dict(fill_target=0, kp=0, ki=15, kf=15, kt=15, fill_en=True, ts_en=True, stamp=20000, first_words=0,
+         long=True),
 )
 
 
@@ -662,33 +674,42 @@ def loops(rng):
 
 def loop_case(rng, name, setting, last):
     config = model.Config()
-    carriers = [1, 4, 6, 9, 12, 15, 18, 21, 24, 27, 29, 31]
+    long = setting.get("long", False)
+    carriers = list(range(model.CARRIERS)) if long else [1, 4, 6, 9, 12, 15, 18, 21, 24, 27, 29, 31]
     bins = rng.sample(range(model.BINS), len(carriers))
     for index, carrier in enumerate(carriers):
-        rate = TOP_RATE - 0x40000 if index % 3 == 0 else (TOP_RATE >> 1) + rng.getrandbits(20)
+        if long:
+            rate = TOP_RATE - rng.getrandbits(16)
+        elif index % 3 == 0:
+            rate = TOP_RATE - 0x40000
+        else:
+            rate = (TOP_RATE >> 1) + rng.getrandbits(20)
         config.set_carrier(carrier, mod=index % 4, bin=bins[index], rate=rate, fine=rng.getrandbits(16))
     for field in ("fill_target", "kp", "ki", "kf", "kt", "fill_en", "ts_en"):
         setattr(config, field, setting[field])
     case = Case(name, config)
     case.configure()
-    frames = 48
+    frames = 320 if long else 48
     extra = FRAMES_PER_ACCESS * 12 + 8
+    totals = [model.BUFFER_WORDS if long else 16 + 4 * (index % 6) for index in range(len(carriers))]
     # Only the last packet's timestamp record outlives the prefill, so a value that the model
     # gives at both ends of the check window holds throughout it.
     for index, carrier in enumerate(carriers):
-        total = 16 + 4 * (index % 6)
+        total = totals[index]
         first = setting["first_words"]
         sizes = [first, total - first] if first else [total]
         stamp = rng.randint(-setting["stamp"], setting["stamp"])
         if setting.get("stamp_follows_fill"):
             stamp = -setting["stamp"] if total > setting["fill_target"] else setting["stamp"]
+        if long:
+            stamp = setting["stamp"]
         for size in sizes:
             words = [header(rng, carrier, stamp + rng.randint(-4, 4))]
             words += [rng.getrandbits(32) for _ in range(size)]
             case.send(model.Packet(words, available=0), 0)
     case.step(OP_PREFILL)
     for index, carrier in enumerate(carriers[:4]):
-        case.read(ADDR_STATE + carrier, 16 + 4 * index, 0x7F)
+        case.read(ADDR_STATE + carrier, totals[index], 0x7F)
     case.step(OP_START, value=0)
     case.step(OP_FINISH)
     result, stable = case.run_model(frames, extra)
@@ -781,6 +802,25 @@ def registers(rng):
     case.step(OP_HOOK, value=2)
     case.read(ADDR_ID, ID_VALUE)
     case.read(ADDR_STATE + 0, 0)
+
+    # COUNTER SATURATION
+    # All carriers run empty at the top rate: 16 underflows a frame reach 0xFFFF by frame 4096.
+    for carrier in range(model.CARRIERS):
+        case.write(ADDR_RATE + carrier, TOP_RATE)
+        case.write(ADDR_CFG + carrier, cfg_value(True, carrier % 4, carrier))
+    case.step(OP_START, value=0)
+    case.step(OP_WAIT_FRAME, value=4040)
+    case.read(ADDR_CNT["CNT_UNDERFLOW"], 0xF000, 0xF000)
+    case.step(OP_WAIT_FRAME, value=4110)
+    case.read(ADDR_CNT["CNT_UNDERFLOW"], 0xFFFF)
+    case.step(OP_WAIT_FRAMES, value=4)
+    case.read(ADDR_CNT["CNT_UNDERFLOW"], 0xFFFF)
+    case.write(ADDR_CNT["CNT_UNDERFLOW"], 0)
+    case.read(ADDR_CNT["CNT_UNDERFLOW"], 0, 0xF000)
+
+    # TEST MODE
+    case.step(OP_HOOK, value=3)
+    case.read(ADDR_ID, ID_VALUE)
     return [case]
 
 
