@@ -11,6 +11,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 MODES = mode_a mode_b shift
 SDC_FILES = $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 export FLOW_SDC ?= $(SDC_DIR)/$(DESIGN)_mode_a.sdc
+export SHIFT_SDC ?= $(SDC_DIR)/$(DESIGN)_shift.sdc
 
 KIT = $(abspath $(BUILD)/kit)
 export SRAM_LIBS = $(SRAM_MASTERS:%=$(abspath $(KIT))/%.lib)
@@ -104,17 +105,18 @@ $(eval $(call stage,13_antenna,$(BUILD)/12_global_route.odb,antenna,$(ANTENNA_VA
 $(eval $(call stage,14_detail_route,$(BUILD)/13_antenna.odb,detail_route,$(DETAIL_ROUTE_VARS)))
 $(eval $(call stage,15_fill,$(BUILD)/14_detail_route.odb,fill,$(FILL_VARS)))
 $(eval $(call stage,16_eco,$(BUILD)/15_fill.odb $(SDC_FILES),eco,$(ECO_VARS)))
+$(eval $(call stage,17_eco_shift,$(BUILD)/16_eco.odb $(SDC_FILES) flow/eco.tcl,eco_shift,$(ECO_VARS)))
 
 # FINAL LAYOUT
 
 # The routed database is written as the hand-off DEF, database and netlist before any
 # extraction reads it.
-KEY_FILES_final = flow/final.tcl flow/open.tcl $(BUILD)/16_eco.odb
+KEY_FILES_final = flow/final.tcl flow/open.tcl $(BUILD)/17_eco_shift.odb
 KEY_VARS_final = DESIGN
 
 $(FINAL).def: $(BUILD)/keys/final.key
 	@mkdir -p $(@D) $(BUILD)/logs
-	STAGE=final STEP=final STAGE_INPUT=$(BUILD)/16_eco.odb FINAL=$(FINAL) PNR_HOOKS=$(PNR_HOOKS) \
+	STAGE=final STEP=final STAGE_INPUT=$(BUILD)/17_eco_shift.odb FINAL=$(FINAL) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -n 30 $(BUILD)/logs/final.log; false; }
 
 $(FINAL).gds: $(FINAL).def flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS)

@@ -3,7 +3,7 @@
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
-check: model-test unit-tests signoff-function place signoff-early check-floorplan route equiv scan-sim xsim
+check: model-test unit-tests signoff-function place signoff-early check-floorplan route check-slack check-exceptions check-power-sources equiv scan-sim xsim
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -21,3 +21,34 @@ signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
 .PHONY: check model-test signoff-function signoff-early signoff
+
+# TIMING EXCEPTIONS
+
+# The exceptions that rest on scan_en, proven on the final netlist in every mode.
+EXCEPTION_CHECKS = $(MODES:%=$(REPORTS)/exceptions_%.rpt)
+
+check-exceptions: $(EXCEPTION_CHECKS)
+
+$(REPORTS)/exceptions_%.rpt: $(FINAL).def $(SDC_FILES) flow/check_exceptions.tcl
+	STAGE=check STEP=check_exceptions STAGE_INPUT=$(FINAL).odb MODE_SDC=$(SDC_DIR)/$(DESIGN)_$*.sdc \
+	  PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/check_exceptions.tcl > $@.log 2>&1 || { tail -n 30 $@.log; false; }
+	mv $@.log $@
+	grep -E '^exception pins' $@
+
+.PHONY: check-exceptions
+
+# POWER SOURCES
+
+# The sign-off's feed points must sit on the straps of the final layout.
+check-power-sources: $(FINAL).def flow/power_sources.py $(SIGNOFF_CONFIG)
+	$(PYTHON) flow/power_sources.py --check $(FINAL).def $(SIGNOFF_CONFIG)
+
+.PHONY: check-power-sources
+
+# ROUTED SLACK
+
+# Negative slack on the extracted layout fails unless signoff/pending lists it.
+check-slack: $(PLACE_MODES:%=$(REPORTS)/final_%.rpt) flow/check_slack.py signoff/pending
+	$(PYTHON) flow/check_slack.py signoff/pending routed-slack $(PLACE_MODES:%=$(REPORTS)/final_%.rpt)
+
+.PHONY: check-slack

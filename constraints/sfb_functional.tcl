@@ -126,6 +126,18 @@ set enable_stage [get_pins {u_frame_timing.u_on_sync.stage_q[0]*/D}]
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks $core_source] -to $enable_stage
 set_false_path -hold -from [get_clocks $core_source] -to $enable_stage
 
+# SCAN INPUTS OF THE MUX FLOPS
+
+# Where a chain passes from a core lockup latch into a branch flop of the glitch-free mux,
+# the hop is timed from the end of the core tree to a flop next to the root, half a cycle
+# later. scan_en is 0 in this mode, so no scan input is selected; the hop keeps only the
+# crossing bound. The exception check proves that every scan-enable pin of these flops
+# reads 0 here.
+set ::scan_hop_inputs [get_pins -quiet u_clocking.u_mux.*/SCD]
+if {[llength $::scan_hop_inputs]} {
+  set_max_delay 9.0 -ignore_clock_latency -to $::scan_hop_inputs
+}
+
 # RESETS
 
 # The reset ports are asynchronous. With test_mode at 0 each reaches only the clear pins of

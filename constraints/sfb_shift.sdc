@@ -54,6 +54,22 @@ set_false_path -hold -from $functional_inputs
 set_max_delay 9.0 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs
 
+# CROSSINGS
+
+# The crossings of the functional modes run between trees of different latency, which
+# shift puts on one clock. Their hold checks go: the first synchroniser stages are outside
+# the chains and feed only data inputs that scan_en deselects, and the held words land on
+# deselected data inputs themselves. The exception check proves both on the netlist.
+set ::shift_hold_cut [get_pins -quiet {
+  *_sync.stage_q[0]*/D
+  u_parser.in_data_q*/D u_parser.in_first_q*/D u_parser.in_last_q*/D
+  u_regfile.access_*/D
+  u_ring_node.rdata_q*/D u_ring_node.error_q*/D
+}]
+if {[llength $::shift_hold_cut]} {
+  set_false_path -hold -to $::shift_hold_cut
+}
+
 # RESETS
 
 # In test mode the reset ports drive the clear pins of every domain directly, so the

@@ -134,6 +134,23 @@ foreach pair $ordered {
 foreach cell $branch_registers {
   place_at [db_inst $cell] [expr {$x - $width / 2.0}] [expr {$y - $row_height}]
 }
+
+# The branch registers' own clock buffers go with them. Left where placement put them,
+# they hang a long wire on the source root nets, which slows the root path and narrows
+# the low phase at the core root.
+set branch_buffers [dict create]
+foreach cell $branch_registers {
+  set clock_pin [get_pins -of_objects $cell -filter "is_register_clock"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {$driver ne "" && ![dict exists $root_names [get_full_name [get_property $driver instance]]]} {
+    dict set branch_buffers [get_full_name [get_property $driver instance]] [get_property $driver instance]
+  }
+}
+dict for {name buffer} $branch_buffers {
+  place_at [db_inst $buffer] [expr {$x - $width / 2.0}] [expr {$y - 2 * $row_height}]
+}
+puts "clock roots: [llength $root_cells] cells: [join [lsort [dict keys $root_names]] { }]"
+puts "branch clock buffers: [join [dict keys $branch_buffers] { }]"
 puts [format "clock roots: %d cells in %.1f um and %d branch registers under the clock pins" \
   [llength $root_cells] $width [llength $branch_registers]]
 
@@ -170,6 +187,50 @@ foreach sram $srams {
     }
   }
 }
+
+# SRAM LEAVES
+
+# Each SRAM's read clock pin and its capture flops hang on leaves of their own, a few
+# flops each along the read pins, with the SRAM pin on the leaf nearest to it. The tree
+# takes each leaf buffer as a sink and builds nothing below it, so that it cannot move
+# the SRAM onto a leaf of its own away from its flops.
+set leaf_nets {}
+foreach sram $srams {
+  set read_clock [get_pins [get_full_name $sram]/clk1]
+  set clock_net [get_full_name [get_nets -of_objects $read_clock]]
+  set flops {}
+  foreach register [get_cells -of_objects [get_fanout -from [get_pins [get_full_name $sram]/dout1*] -endpoints_only]] {
+    set clock_pin [get_pins -of_objects $register -filter "is_register_clock"]
+    if {[get_full_name [get_nets -of_objects $clock_pin]] eq $clock_net} {
+      lassign [[db_inst $register] getLocation] x y
+      lappend flops [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $clock_pin]
+    }
+  }
+  set flops [lsort -real -index 0 $flops]
+  set count [expr {int(ceil([llength $flops] / double($::env(SRAM_LEAF_SIZE))))}]
+  lassign [[$block findITerm [get_full_name $read_clock]] getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / double($dbu)}]
+  set leaves {}
+  set nearest 0
+  for {set leaf 0} {$leaf < $count} {incr leaf} {
+    set members [lrange $flops [expr {$leaf * [llength $flops] / $count}] [expr {($leaf + 1) * [llength $flops] / $count - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    lappend leaves [list [lmap member $members {lindex $member 2}] $x $y]
+    if {abs($x - $pin_x) < abs([lindex $leaves $nearest 1] - $pin_x)} {
+      set nearest $leaf
+    }
+  }
+  lset leaves $nearest 0 [concat [lindex $leaves $nearest 0] [list $read_clock]]
+  foreach leaf $leaves {
+    lassign $leaf pins x y
+    set buffer [insert_buffer -buffer_cell $::env(SRAM_LEAF_BUFFER) -load_pins $pins -location [list $x $y] \
+      -buffer_name sram_clock -net_name sram_clock]
+    lappend leaf_nets [get_full_name [output_net $buffer]]
+  }
+}
+puts "sram leaves: [llength $leaf_nets]"
+set_cts_config -skip_nets $leaf_nets
 
 # CLOCK GATES
 
@@ -211,9 +272,8 @@ check_placement
 
 # TREES
 
-# The branch registers and the SRAM read clock pins come off their nets while the trees
-# are built: the registers would be balanced against the whole core behind the mux, and
-# the SRAMs would get a leaf of their own away from their capture flops.
+# The branch registers come off the source root nets while the trees are built, since
+# the tree builder would balance them against the whole core behind the mux.
 set root_nets [names [lmap pin $root_pins {get_nets -of_objects $pin}]]
 set detached {}
 foreach cell $root_cells {
@@ -223,65 +283,45 @@ foreach cell $root_cells {
   }
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     if {![dict exists $root_names [get_full_name [get_property $load instance]]]} {
-      lappend detached [list [get_full_name $load] [get_full_name $net] branch]
+      lappend detached [list [get_full_name $load] [get_full_name $net]]
     }
   }
-}
-foreach sram $srams {
-  set pin [get_pins [get_full_name $sram]/clk1]
-  lappend detached [list [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] sram]
 }
 foreach entry $detached {
   [$block findITerm [lindex $entry 0]] disconnect
 }
 
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
-
-# BRANCH REGISTERS
-
-# Each source's branch registers get a clock buffer of their own behind the source root,
-# since a clock of so few registers gets no tree.
-set branch_loads [dict create]
-foreach entry $detached {
-  lassign $entry pin net kind
-  if {$kind eq "branch"} {
-    [$block findITerm $pin] connect [$block findNet $net]
-    dict lappend branch_loads $net $pin
-  }
+# The layout tool's hook may add options of its own.
+if {![info exists ::clock_tree_options]} {
+  set ::clock_tree_options {}
 }
-dict for {net pins} $branch_loads {
-  insert_buffer -buffer_cell $::env(CTS_SMALL_BUFFER) -load_pins [get_pins $pins] \
-    -buffer_name branch_clock -net_name branch_clock
+clock_tree_synthesis {*}$::clock_tree_options
+
+foreach entry $detached {
+  lassign $entry pin net
+  [$block findITerm $pin] connect [$block findNet $net]
 }
 
-# SRAM READ CLOCKS
+# SMALL CLOCK NETS
 
-# Each read clock pin goes onto the nearest leaf of its capture flops, so that the SRAM
-# and the flops that take its data are clocked alike.
-foreach entry $detached {
-  lassign $entry pin net kind
-  if {$kind ne "sram"} {
+# A register whose clock comes straight from a root cell or a clock gate has no tree,
+# as the branch registers and clocks of a few registers are left; each such net gets
+# one clock buffer for its registers.
+set bare [dict create]
+foreach clock_pin [all_registers -clock_pins] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  if {$driver eq ""} {
     continue
   }
-  set sram [get_full_name [get_property [get_pins $pin] instance]]
-  lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
-  set leaf ""
-  set nearest inf
-  foreach data [get_fanout -from [get_pins $sram/dout1*] -endpoints_only] {
-    set clock_pin [get_pins -of_objects [get_property $data instance] -filter "is_register_clock"]
-    set driver [[$block findNet [get_full_name [get_nets -of_objects $clock_pin]]] getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set leaf [$driver getNet]
-    }
+  set cell [get_property $driver instance]
+  if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+    dict lappend bare [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
   }
-  if {$leaf eq ""} {
-    error "$pin has no capture flops"
-  }
-  [$block findITerm $pin] connect $leaf
-  puts [format "sram read clock %-45s on %-30s %7.1f um from its driver" $pin [$leaf getName] $nearest]
+}
+dict for {net pins} $bare {
+  insert_buffer -buffer_cell $::env(CTS_SMALL_BUFFER) -load_pins [get_pins $pins] \
+    -buffer_name clock_branch -net_name clock_branch
+  puts "clock net $net: buffer for [llength $pins] registers"
 }
 
 detailed_placement

@@ -34,7 +34,12 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+  # Only the limits that fail are mended: with the placement's margins the repair buffers
+  # long routed nets that meet their limits, and its buffers land where the wires were.
+  if {$limits > 0} {
+    repair_design
+  }
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -84,6 +89,19 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0} {
   if {$violations > 0} {
     error "the router left $violations violations: see $::env(REPORTS)/eco_drc.rpt"
   }
+  set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
+  puts "antenna violations $antennas"
+  if {$antennas > 0} {
+    error "the rerouted nets break $antennas antenna rules: see $::env(REPORTS)/antenna_eco.rpt"
+  }
+
+  foreach corner $::env(CORNERS) {
+    extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner])
+    write_spef $::env(SPEF_DIR)/eco_$corner.spef
+    read_spef -corner $corner $::env(SPEF_DIR)/eco_$corner.spef
+  }
+  puts [format "after the round: setup %.3f ns, hold %.3f ns, limit violations %d" [worst_slack -max] [worst_slack -min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
 
 source flow/save.tcl

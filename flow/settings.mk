@@ -116,12 +116,14 @@ REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 
 # CLOCK TREE
 
-# The root cells stand in the first row under the clock pins.
-export CTS_POCKET_DEPTH = 3
-# The tree builder spends skew on data paths unless it is bounded.
+# Skew the tree may spend, well inside the specification's 0.6 ns for what routing adds.
 export CTS_MAX_SKEW = 0.3
 export CTS_SMALL_BUFFER = sky130_fd_sc_hd__clkbuf_4
-CTS_VARS = CTS_POCKET_DEPTH CTS_MAX_SKEW CTS_SMALL_BUFFER TIE_CELL MACRO_HALO
+# Each SRAM's capture flops are clocked in groups of this many, with the strongest clock
+# buffer, which keeps the clock pins under 0.15 ns of slew at the typical corner.
+export SRAM_LEAF_SIZE = 11
+export SRAM_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO
 
 # The specification's targets: skew and insertion in ns for each clock, and the
 # narrowest pulse at the core root.
@@ -160,7 +162,7 @@ FILL_VARS = FILL_CELLS
 # ECO
 
 export ECO_HOLD_MARGIN = 0.05
-ECO_VARS = ECO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ROUTE_SEED FILL_CELLS TIE_CELL
+ECO_VARS = ECO_HOLD_MARGIN ROUTE_SEED FILL_CELLS TIE_CELL
 
 # PARASITICS
 
