@@ -84,7 +84,17 @@ module sfb_carrier_path (
     end
   end
 
-  ring_alignment: assert property (@(posedge gclk) disable iff (!rst_n) slot == ring_slot);
+  // synthesis translate_off
+  // The flops take a defined slot only at the falling edge of reset, so the check waits
+  // for that edge.
+  bit reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  ring_alignment: assert property (@(posedge gclk) disable iff (!rst_n || !reset_seen) slot == ring_slot);
+  // synthesis translate_on
 
   // SLOT SELECT
 
