@@ -100,6 +100,7 @@
     "plusargs": [
       "+test=workload",
       "+test=switch",
+      "+test=playout",
       "+test=errors",
       "+test=registers",
       "+test=loops",
