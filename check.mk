@@ -3,7 +3,8 @@
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
-check: model-test unit-tests signoff-function place signoff-early check-floorplan route check-slack check-exceptions check-power-sources equiv scan-sim xsim
+check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
+  check-exceptions check-power-sources equiv scan-sim xsim
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -11,6 +12,10 @@ model-test:
 # Lock, design description, bench and mutants need only the sources.
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Line and branch coverage of every bench run, also from the sources alone.
+signoff-coverage:
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 # Constraints and taps on the placed design, in every mode and corner.
 signoff-early: $(BUILD)/9_repair.odb
@@ -20,7 +25,7 @@ signoff-early: $(BUILD)/9_repair.odb
 signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
-.PHONY: check model-test signoff-function signoff-early signoff
+.PHONY: check model-test signoff-function signoff-coverage signoff-early signoff
 
 # TIMING EXCEPTIONS
 
