@@ -119,6 +119,9 @@ $(FINAL).def: $(BUILD)/keys/final.key
 	STAGE=final STEP=final STAGE_INPUT=$(BUILD)/17_eco_shift.odb FINAL=$(FINAL) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -n 30 $(BUILD)/logs/final.log; false; }
 
+# The database and netlist come with the DEF.
+$(FINAL).odb $(FINAL).v: $(FINAL).def ;
+
 $(FINAL).gds: $(FINAL).def flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS)
 	$(GDS_RUN) -rd layout_def=$(FINAL).def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd tech=$(GDS_TECH) -rd out=$@.new -r flow/gds_merge.py \
@@ -170,8 +173,8 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL).def flow/views.tcl
 # CLOCK REPORT
 
 # The tree is measured at each corner in a session of its own, in both functional
-# modes, since mode B reaches the core root through the other mux branch. A miss keeps
-# its report beside the target and fails the rule.
+# modes, since mode B reaches the core root through the other mux branch. Misses are
+# judged against the open items by check-clocks.
 CLOCK_REPORTS = $(foreach m,mode_a mode_b,$(VIEW_CORNERS:%=$(REPORTS)/clock_$(m)_%.rpt))
 
 clock-report: $(CLOCK_REPORTS)

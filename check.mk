@@ -4,7 +4,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
-  check-exceptions check-power-sources equiv scan-sim xsim
+  check-clocks check-exceptions check-power-sources equiv scan-sim xsim
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -57,3 +57,11 @@ check-slack: $(PLACE_MODES:%=$(REPORTS)/final_%.rpt) flow/check_slack.py signoff
 	$(PYTHON) flow/check_slack.py signoff/pending routed-slack $(PLACE_MODES:%=$(REPORTS)/final_%.rpt)
 
 .PHONY: check-slack
+
+# CLOCK TREES
+
+# Skew, insertion and root phases against the specification's targets, at every corner.
+check-clocks: $(CLOCK_REPORTS) flow/check_misses.py signoff/pending
+	$(PYTHON) flow/check_misses.py signoff/pending clock-tree clocks $(CLOCK_REPORTS)
+
+.PHONY: check-clocks

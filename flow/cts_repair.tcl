@@ -5,8 +5,12 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 # DESIGN RULES
 
+# test_mode is held in every mode, so its nets are timed for slew only while it is
+# free here.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 
 # SETUP AND HOLD
 

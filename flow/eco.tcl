@@ -15,18 +15,27 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SPEF_DIR)/eco_$corner.spef
 }
 
-# MISSES
+# ROUNDS
 
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "before the round: setup %.3f ns, hold %.3f ns, limit violations %d" $setup $hold $limits]
+# Each round mends what the extracted layout misses and routes the touched nets again.
+# Rerouted nets can come out longer than their global routes, so the round is repeated
+# on the new extraction, up to a bound.
+proc misses {} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [list $setup $hold $limits]
+}
 
-if {$setup >= 0 && $hold >= 0 && $limits == 0} {
-  puts "nothing to mend"
-} else {
-
-  # ROUND
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  lassign [misses] setup hold limits
+  puts [format "before round %d: setup %.3f ns, hold %.3f ns, limit violations %d" $round $setup $hold $limits]
+  # Hold is mended up to the margin, since the final extraction reads the short paths
+  # a few picoseconds apart from this one.
+  if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $limits == 0} {
+    puts "nothing to mend"
+    break
+  }
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -76,23 +85,23 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets drawn again"
+  puts "round $round: [dict size $touched] nets drawn again"
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS)/eco_drc.rpt -or_seed $::env(ROUTE_SEED)
+    -output_drc $::env(REPORTS)/$::env(STAGE)_drc.rpt -or_seed $::env(ROUTE_SEED)
   filler_placement $::env(FILL_CELLS)
   check_placement
   source flow/supplies.tcl
-  drt::check_drc -output_file $::env(REPORTS)/eco_drc.rpt
-  set violations [regexp -all {violation type} [read [open $::env(REPORTS)/eco_drc.rpt]]]
+  drt::check_drc -output_file $::env(REPORTS)/$::env(STAGE)_drc.rpt
+  set violations [regexp -all {violation type} [read [open $::env(REPORTS)/$::env(STAGE)_drc.rpt]]]
   puts "router violations: $violations"
   if {$violations > 0} {
-    error "the router left $violations violations: see $::env(REPORTS)/eco_drc.rpt"
+    error "the router left $violations violations: see $::env(REPORTS)/$::env(STAGE)_drc.rpt"
   }
-  set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
+  set antennas [check_antennas -report_file $::env(REPORTS)/$::env(STAGE)_antenna.rpt]
   puts "antenna violations $antennas"
   if {$antennas > 0} {
-    error "the rerouted nets break $antennas antenna rules: see $::env(REPORTS)/antenna_eco.rpt"
+    error "the rerouted nets break $antennas antenna rules: see $::env(REPORTS)/$::env(STAGE)_antenna.rpt"
   }
 
   foreach corner $::env(CORNERS) {
@@ -100,8 +109,8 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0} {
     write_spef $::env(SPEF_DIR)/eco_$corner.spef
     read_spef -corner $corner $::env(SPEF_DIR)/eco_$corner.spef
   }
-  puts [format "after the round: setup %.3f ns, hold %.3f ns, limit violations %d" [worst_slack -max] [worst_slack -min] \
-    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
+lassign [misses] setup hold limits
+puts [format "after the rounds: setup %.3f ns, hold %.3f ns, limit violations %d" $setup $hold $limits]
 
 source flow/save.tcl

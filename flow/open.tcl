@@ -36,6 +36,10 @@ if {[info exists ::env(MODE_SDC)]} {
   read_sdc $::env(MODE_SDC)
 } else {
   read_sdc $::env(FLOW_SDC)
+
+  # The layout stages leave scan_en free, so that its buffer tree is timed and repaired
+  # for slew; each mode's report holds it by case analysis.
+  unset_case_analysis [get_ports scan_en]
 }
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)

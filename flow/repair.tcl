@@ -1,5 +1,22 @@
 source flow/open.tcl
 
+# PORT BUFFERS
+
+# Every data input drives one buffer of its own, which later repairs must not fold into
+# logic.
+buffer_ports -inputs
+set port_buffers {}
+foreach port [all_inputs -no_clocks] {
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property $cell is_buffer]} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "port buffers: [llength $port_buffers]"
+
 # DESIGN RULES
 
 # The scan enable reaches every scan flop from one port, and this repair gives it its

@@ -83,18 +83,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Every root change passes through the largest root of the stripe (the core), so each
   # scan path between two roots is one that the constraints already bound as a crossing.
-  # The largest group is cut into as many pieces as there are smaller ones.
+  # The largest group is cut into one piece more than there are smaller ones, so that
+  # every chain starts and ends on the core tree: a scan port register on a small tree
+  # would sit far from the scan_clk mean of the other port registers.
   set largest [lindex $ordered_groups end]
   set smaller [lrange $ordered_groups 0 end-1]
-  set pieces [expr {max(1, [llength $smaller])}]
+  set pieces [expr {[llength $smaller] + 1}]
   set ordered {}
   for {set piece 0} {$piece < $pieces} {incr piece} {
-    if {$piece < [llength $smaller]} {
-      lappend ordered {*}[lindex $smaller $piece]
-    }
     set from [expr {$piece * [llength $largest] / $pieces}]
     set to [expr {($piece + 1) * [llength $largest] / $pieces - 1}]
     lappend ordered {*}[lrange $largest $from $to]
+    if {$piece < [llength $smaller]} {
+      lappend ordered {*}[lindex $smaller $piece]
+    }
   }
   lappend ordered_chains $ordered
 }

@@ -162,7 +162,10 @@ FILL_VARS = FILL_CELLS
 # ECO
 
 export ECO_HOLD_MARGIN = 0.05
-ECO_VARS = ECO_HOLD_MARGIN ROUTE_SEED FILL_CELLS TIE_CELL
+# Rounds of repair and reroute on the extracted layout, at most. Further rounds were
+# seen to lengthen a long net's buffer chain on each pass (run R6).
+export ECO_ROUNDS = 1
+ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ROUTE_SEED FILL_CELLS TIE_CELL
 
 # PARASITICS
 
