@@ -44,7 +44,8 @@ def remove_port(text, port):
 # LOCKUP LATCHES
 
 # A lockup latch sits on a scan path alone. Its output may reach only scan data pins,
-# through buffers and inverters at most, or the bypass would change the function.
+# through buffers and inverters at most, or the bypass would change the function. Any
+# drive strength of the latch counts, since repair may resize it.
 def check_scan_only(net, loads, cells, name):
     pending = [net]
     seen = set()
@@ -83,7 +84,7 @@ def bypass_latches(text, master_name):
     def replace(match):
         nonlocal bypassed
         indent, master, instance, connections = match.groups()
-        if master != master_name:
+        if not re.fullmatch(re.sub(r'_\d+$', '', master_name) + r'_\d+', master):
             return match.group(0)
         name = net_name(instance)
         pins = dict(CONNECTION.findall(connections))
