@@ -119,8 +119,8 @@ $(FINAL).def: $(BUILD)/keys/final.key
 	STAGE=final STEP=final STAGE_INPUT=$(BUILD)/17_eco_shift.odb FINAL=$(FINAL) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -n 30 $(BUILD)/logs/final.log; false; }
 
-# The database and netlist come with the DEF.
-$(FINAL).odb $(FINAL).v: $(FINAL).def ;
+# The database comes with the DEF.
+$(FINAL).odb: $(FINAL).def ;
 
 $(FINAL).gds: $(FINAL).def flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS)
 	$(GDS_RUN) -rd layout_def=$(FINAL).def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \

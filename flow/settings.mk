@@ -37,10 +37,10 @@ SYNTH_VARS = SYNTH_TOP SYNTH_PARAMETERS DONT_USE LIB_SLOW
 
 # FLOORPLAN
 
-# The die is sized from the netlist until the outline is frozen, then DIE_WIDTH and
-# DIE_HEIGHT hold it.
-export DIE_WIDTH ?=
-export DIE_HEIGHT ?=
+# The die was sized from the netlist until the RTL freeze; DIE_WIDTH and DIE_HEIGHT now
+# hold that outline.
+export DIE_WIDTH ?= 2833
+export DIE_HEIGHT ?= 2179
 export TARGET_UTILIZATION = 0.55
 UTILIZATION_TOLERANCE = 0.03
 export ASPECT_RATIO = 1.3
