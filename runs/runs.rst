@@ -44,3 +44,84 @@ flow's own reports are the source until the sign-off row.
      - none
      - routing check clean; drc and lvs not run (no GDS)
      - placement check passed
+   * - R2
+     - ``30579f7`` before the branch buffers moved
+     - ECO and hand-off views; clock report failed
+     - +0.055 / +1.555 / +0.922
+     - 0
+     - +0.116 / +0.116 / +0.123 (ff)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R3
+     - ``30579f7``
+     - GDS and hand-off views
+     - +0.033 / +1.786 / +1.373
+     - 0
+     - +0.115 / +0.115 / +0.023 (ff)
+     - none
+     - 0 router violations
+     - 1.341 placed (sign-off S2)
+   * - S2
+     - ``30579f7`` layout of R3
+     - whole sign-off
+     - +0.244 / +1.997 / +1.389
+     - 0
+     - +0.120 / +0.120 / +0.018 (ff)
+     - none
+     - drc, lvs and routing pass
+     - 1.341 placed
+   * - E1 to E3
+     - tree trials on R3's placement
+     - global route
+     - +0.251 / +0.272 / +0.334 (mode A only)
+     - 0
+     - not judged
+     - none
+     - not routed
+     - not recorded
+   * - R4
+     - scan_en free, input buffers, chain ends
+     - hand-off views
+     - +0.080 / +0.605 / +2.051
+     - 0
+     - +0.116 / +0.116 / +0.125 (ff)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R5
+     - test_mode free in the placement repair
+     - hand-off views
+     - -0.915 / +0.838 / +1.580
+     - -2.596 (A)
+     - +0.118 / +0.118 / +0.129 (ff)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R6
+     - R5 with three ECO rounds
+     - hand-off views; stopped
+     - -3.415 / -1.662 / +1.580
+     - -16.238 / -7.473 / 0
+     - +0.118 / +0.118 / +0.129 (ff)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R7
+     - test_mode free in the tree repair, one ECO round
+     - hand-off views
+     - +0.157 / +1.794 / +1.159
+     - 0
+     - +0.086 / +0.086 / -0.014 (ff)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R8
+     - ``ba41b04``
+     - GDS and hand-off views
+     - +0.158 / +1.794 / +1.158
+     - 0
+     - +0.117 / +0.117 / +0.122 (ff)
+     - none
+     - 0 router violations
+     - see S3
