@@ -4,6 +4,10 @@ set_propagated_clock [all_clocks]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set block [ord::get_db_block]
 
+# Every mode holds test_mode constant, so its nets are timed for slew only while it is
+# free here.
+unset_case_analysis [get_ports test_mode]
+
 # PARASITICS
 
 # Each corner gets the extraction of its own rules, so that the slow corner is timed

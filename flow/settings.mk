@@ -167,6 +167,10 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS = 1
 ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ROUTE_SEED FILL_CELLS TIE_CELL
 
+# Cell pairs that break the implant spacing rule npc.2 where they abut (run S3).
+export SPACING_PAIRS = sky130_fd_sc_hd__o21ai_0:sky130_fd_sc_hd__and2_0
+SPACING_VARS = SPACING_PAIRS ROUTE_SEED FILL_CELLS
+
 # PARASITICS
 
 # The kit's extraction rules at maximum, nominal and minimum RC, for the slow, typical
