@@ -125,3 +125,39 @@ flow's own reports are the source until the sign-off row.
      - none
      - 0 router violations
      - see S3
+   * - S3
+     - ``ba41b04`` layout of R8
+     - whole sign-off
+     - +0.329 / +1.810 / +2.544
+     - 0
+     - +0.102 / +0.102 / +0.116 (ff)
+     - none
+     - 4 npc.2 markers; lvs and routing pass
+     - 1.364 placed
+   * - R9
+     - ``7732342``
+     - GDS and hand-off views
+     - +0.158 / +1.791 / +1.157
+     - 0
+     - +0.117 / +0.117 / +0.159 (ff)
+     - none
+     - 0 router violations
+     - see S4
+   * - S4
+     - ``7732342`` layout of R9
+     - whole sign-off, recorded
+     - +0.329 / +1.803 / +2.542
+     - 0
+     - +0.134 / +0.134 / +0.141 (ff)
+     - none
+     - 1 npc.2 marker; lvs and routing pass
+     - 1.368 placed
+   * - R10
+     - ``8d9614c``
+     - GDS and hand-off views
+     - +0.158 / +1.791 / +1.157
+     - 0
+     - +0.117 / +0.117 / +0.159 (ff)
+     - none
+     - 0 router violations; DRC in run D1
+     - 1.368 (S4, 6 cells moved)
