@@ -161,3 +161,12 @@ flow's own reports are the source until the sign-off row.
      - none
      - 0 router violations; DRC in run D1
      - 1.368 (S4, 6 cells moved)
+   * - D1
+     - ``8d9614c`` layout of R10
+     - sign-off DRC alone
+     - not run
+     - not run
+     - not run
+     - none
+     - drc passes
+     - not recorded

@@ -49,4 +49,9 @@ An ``and2_0`` at (796.72, 97.92) stands 0.46 um diagonally from an ``o21ai_0`` a
 (799.02, 100.64) in the row above. The spacing stage had looked only for pairs that
 abut in one row. R10 keeps every such pair at least 0.9 um apart in the same or the
 next row: it found 9 close pairs and moved 6 cells, with no router violation, and
-routed slack stayed as in R9. D1 is the DRC check alone on R10.
+routed slack stayed as in R9. D1, the DRC check alone on R10 (29 minutes),
+passed::
+
+    PASS  drc          3 of 3 items passed, 1740 s
+
+The other checks were not rerun on R10; its change is 6 cells and 21 nets.
