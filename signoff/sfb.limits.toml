@@ -113,9 +113,11 @@ load_ff = 10
 
 # GOALS
 
+# Outline 2833 x 2179 um, fixed at RTL freeze from 55 % utilisation at 1.3:1.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 6173000
+max = 6173200
 
 [[goal]]
 figure = "die_aspect_ratio"
