@@ -178,7 +178,7 @@ module sfb_regfile (
 
   // CARRIER REGISTERS
 
-  logic        enable_q [32];
+  logic [31:0] enable_q;
   logic [1:0]  mod_q [32];
   logic [5:0]  bin_q [32];
   logic [23:0] rate_q [32];
