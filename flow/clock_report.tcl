@@ -130,6 +130,78 @@ foreach name [dict keys $targets] {
   }
 }
 
+# CORE SEGMENTS
+
+# The latest core sink's clock path is cut at the core root, the group splitter, the
+# tap driver and the gate copy or balance buffer, and each segment is set against the
+# plan's budget. Every point of the path carries the same source edge, so a falling
+# sink's arrivals all lose the half period.
+proc segment_path {pin edge} {
+  set found {}
+  set root [get_full_name [get_property [get_clocks core] sources]]
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_property $driver instance]
+    lappend found [list [get_full_name $cell] [get_property $driver arrival_max_$edge]]
+    if {[get_full_name $driver] eq $root} {
+      break
+    }
+    if {[get_property $cell is_inverter] || [string match *nand* [get_property $cell ref_name]]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set pin [get_full_name [lindex $inputs 0]]
+    foreach input $inputs {
+      if {[get_property $input is_clock]} {
+        set pin [get_full_name $input]
+      }
+    }
+  }
+  return [lreverse $found]
+}
+
+set core_sinks [latencies [get_clocks core] [all_registers -clock core]]
+if {[llength $core_sinks] > 0} {
+  lassign [lindex $core_sinks end] latest latest_pin
+  set rising [dict create]
+  foreach cell [all_registers -rise_clock core] {
+    dict set rising [get_full_name $cell] 1
+  }
+  set edge [expr {[dict exists $rising [get_full_name [get_property [get_pins $latest_pin] instance]]] ? "rise" : "fall"}]
+  set offset [expr {$edge eq "rise" ? 0.0 : [get_property [get_clocks core] period] / 2.0}]
+  set path [segment_path $latest_pin $edge]
+  set marks [dict create root [lindex $path 0 1]]
+  set gate_seen 0
+  foreach step [lrange $path 1 end] {
+    lassign $step name arrival
+    if {[string match clock_trunk_group_* $name]} {
+      dict set marks trunk $arrival
+    } elseif {[string match clock_trunk_tap_* $name] || [string match clock_trunk_early_* $name]} {
+      dict set marks distribution $arrival
+    } elseif {!$gate_seen && [dict exists $marks distribution] && ([string match clock_balance_* $name] || [get_property [get_cells $name] is_clock_gate])} {
+      dict set marks gate $arrival
+      set gate_seen 1
+    }
+  }
+  dict set marks leaves [expr {$latest + $offset}]
+  set budget [dict create {*}$::env(CLOCK_BUDGET)]
+  puts $report "core segments of the latest sink $latest_pin (budget at ss):"
+  set last 0.0
+  foreach segment {root trunk distribution gate leaves} {
+    if {![dict exists $marks $segment]} {
+      puts $report [format "  %-13s not found on the path" $segment]
+      continue
+    }
+    set arrival [expr {[dict get $marks $segment] - $offset}]
+    puts $report [format "  %-13s %7.3f ns, at %7.3f ns, budget %5.2f" $segment [expr {$arrival - $last}] $arrival \
+      [dict get $budget $segment]]
+    set last $arrival
+  }
+}
+
 # CORE ROOT PHASES
 
 # The root passes each edge of the selected source along its own path through the

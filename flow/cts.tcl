@@ -234,15 +234,28 @@ set_cts_config -skip_nets $leaf_nets
 
 # CLOCK GATES
 
-# Each data-path clock gate stands at the centre of its loads, where its branch of the
-# tree starts. Gates that drive other gates follow once those have moved.
+# Each gate behind a data-path gate, such as a bin's, stands at the centre of its loads,
+# where its branch of the tree starts. The data-path gates that the core root clocks are
+# copied into the regions by the trunk below.
+set root_loads [names [get_pins -of_objects [get_nets -of_objects $core_root] -filter "direction == input"]]
 set gates {}
 foreach cell [get_cells -filter "is_clock_gate"] {
-  if {![dict exists $root_names [get_full_name $cell]]} {
+  set clock_pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+  if {![dict exists $root_names [get_full_name $cell]] && ![dict exists $root_loads [get_full_name $clock_pin]]} {
     lappend gates $cell
   }
 }
 set gate_names [names $gates]
+
+# Repairs before the tree have made some of these gates smaller than the RTL's cell;
+# they drive their registers directly and take it back.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+foreach gate $gates {
+  set inst [db_inst $gate]
+  if {[[$inst getMaster] getName] ne $::env(CTS_GATE_CELL)} {
+    $inst swapMaster $gate_master
+  }
+}
 foreach pass {leaf upper} {
   foreach gate $gates {
     set loads [get_pins -of_objects [output_net $gate] -filter "direction == input"]
@@ -266,6 +279,10 @@ foreach pass {leaf upper} {
     place_at [db_inst $gate] [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]
   }
 }
+
+# TRUNK
+
+source flow/clock_trunk.tcl
 
 detailed_placement
 check_placement
@@ -295,6 +312,9 @@ foreach entry $detached {
 if {![info exists ::clock_tree_options]} {
   set ::clock_tree_options {}
 }
+# The builder keeps the trunk, which is not to be touched, and builds and balances the
+# trees below its taps, through the gate copies.
+set_cts_config -buf_list $::env(CTS_TREE_CELLS)
 clock_tree_synthesis {*}$::clock_tree_options
 
 foreach entry $detached {

@@ -123,12 +123,37 @@ export CTS_SMALL_BUFFER = sky130_fd_sc_hd__clkbuf_4
 # buffer, which keeps the clock pins under 0.15 ns of slew at the typical corner.
 export SRAM_LEAF_SIZE = 11
 export SRAM_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
-CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO
+# The trunk's inverter. Each region is cut into taps along its long side. A gate gets a copy for each cluster of about this many of
+# its registers at a tap; the ungated ones hang on buffers of about a gate's delay.
+export CTS_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
+# The first stage, beside the core root: its input load sets the root's phases, and
+# a clkinv_16 there left the high phase at 4.500 ns at ss.
+export CTS_ROOT_CELL = sky130_fd_sc_hd__clkinv_8
+export CTS_TAP_SPLITS = north 3 middle 3 bands 1 upper 2 lower 3
+export CTS_COPY_SINKS = 200
+export CTS_COPY_MIN = 40
+# How far a tap may lie from the latest one before it is delayed, and how far ahead
+# the branch for the second gates (the bins') is held.
+export CTS_TAP_TOLERANCE = 0.08
+export CTS_SECOND_GATE_LEAD = 0.50
+# Clock delay cells for early taps, from the slowest (about 1.2, 0.6, 0.4 and 0.3 ns at
+# ss with a tap driver as load).
+export CTS_TAP_DELAYS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CTS_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export CTS_SMALL_BALANCE_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
+# The builder's cells behind the gates: inverters, which take about half a buffer's
+# delay at the same drive.
+export CTS_TREE_CELLS = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO \
+  CTS_TRUNK_CELL CTS_ROOT_CELL CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
 
 # The specification's targets: skew and insertion in ns for each clock, and the
 # narrowest pulse at the core root.
 export CLOCK_TARGETS = core 0.6 4.5 pkt_clk 0.8 4.0 ring_clk 0.8 4.0 samp_a 0.8 4.0 samp_b 0.8 4.0
 export CLOCK_PULSE_MIN = 4.5
+# The plan's insertion budget by segment of the core tree, at ss in ns.
+export CLOCK_BUDGET = root 1.15 trunk 1.06 distribution 0.82 gate 0.56 leaves 0.85
 
 # POST-TREE REPAIR
 
@@ -141,7 +166,9 @@ CTS_REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
 # escapes, and overflow there with any cut of capacity (0.05 on met1 and met2 left 19
 # edges over), so the tracks are left whole.
 export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
-GLOBAL_ROUTE_VARS = GRT_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
+# Clock nets that reach no register, the trunk among them, stay on the upper layers.
+export CLOCK_ROUTING_LAYERS = met3-met4
+GLOBAL_ROUTE_VARS = GRT_LAYER_ADJUSTMENTS CLOCK_ROUTING_LAYERS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
 
 # ANTENNAS
 
