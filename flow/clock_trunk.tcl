@@ -198,8 +198,9 @@ proc mean_point {points} {
 }
 
 # The gates behind a data-path gate, such as the bins', add a gate's delay to their
-# registers. Their copies of the data-path gate take the clock two stages early, from
-# two branches of the first stage, west and east, that run from the root to them.
+# registers. Their copies of the data-path gate take the clock two stages early: a
+# small inverter of its own on the core root (so that the root's load stays small)
+# drives a few branches from west to east, whose long wires run to them.
 set second_gates {}
 dict for {gate entries} $gated {
   foreach {tap pin} $entries {
@@ -245,10 +246,21 @@ foreach group $groups {
     dict set tap_nets [lindex $tap 0] [trunk_stage tap_[lindex $tap 0] $trunk_cell {*}[lrange $tap 1 2] $splitter_net]
   }
 }
-set early_split [lindex [lsort -real [lmap pin $second_gates {lindex [pin_location $pin] 0}]] [expr {[llength $second_gates] / 2}]]
+set early_branches $::env(CTS_EARLY_BRANCHES)
+set early_bounds [lsort -real [lmap pin $second_gates {lindex [pin_location $pin] 0}]]
+proc early_branch {x} {
+  global early_bounds early_branches
+  for {set branch 1} {$branch < $early_branches} {incr branch} {
+    if {$x < [lindex $early_bounds [expr {$branch * [llength $early_bounds] / $early_branches}]]} {
+      return [expr {$branch - 1}]
+    }
+  }
+  return [expr {$early_branches - 1}]
+}
 if {[llength $second_gates] > 0} {
-  foreach branch {0 1} {
-    dict set tap_nets early_$branch [trunk_stage early_$branch $trunk_cell $root_x [expr {$root_y - 8.16 - 2.72 * $branch}] $root_stage_net]
+  set early_root_net [trunk_stage early_root $::env(CTS_EARLY_ROOT_CELL) [expr {$root_x + 6.0}] [expr {$root_y - 2.72}] $root_db_net]
+  for {set branch 0} {$branch < $early_branches} {incr branch} {
+    dict set tap_nets early_$branch [trunk_stage early_$branch $trunk_cell [expr {$root_x + 6.0}] [expr {$root_y - 5.44 - 2.72 * $branch}] $early_root_net]
   }
 }
 
@@ -335,7 +347,7 @@ dict for {gate entries} $gated {
     set groups_of_tap {}
     if {$gate_loads ne {}} {
       foreach cluster [clusters [concat {*}$gate_loads]] {
-        lappend groups_of_tap [list early_[expr {[lindex [centroid $cluster] 0] >= $early_split}] $cluster]
+        lappend groups_of_tap [list early_[early_branch [lindex [centroid $cluster] 0]] $cluster]
       }
     }
     if {$other_loads ne {}} {
@@ -415,7 +427,7 @@ dict for {tap pins} $ungated {
 
 # The root now drives only the two root stages of the trunk.
 foreach term [$root_db_net getITerms] {
-  if {[$term isInputSignal] && [[$term getInst] getName] ne "clock_trunk_root"} {
+  if {[$term isInputSignal] && [[$term getInst] getName] ni {clock_trunk_root clock_trunk_early_root}} {
     puts "core root still drives [[$term getInst] getName]/[[$term getMTerm] getName]"
   }
 }
@@ -478,8 +490,8 @@ dict for {tap target} $targets {
 }
 unset_propagated_clock [all_clocks]
 
-# The copies on the early branch drive their few gates directly: the builder would
-# pad these nets to even them out with the registers behind the second gates.
+# The copies on the early branches drive their few gates directly, since the builder
+# would pad these nets to even them out with the registers behind the second gates.
 set_cts_config -skip_nets $second_gate_nets
 
 # ROUTING RULE
