@@ -65,3 +65,15 @@ check-clocks: $(CLOCK_REPORTS) flow/check_misses.py signoff/pending
 	$(PYTHON) flow/check_misses.py signoff/pending clock-tree clocks $(CLOCK_REPORTS)
 
 .PHONY: check-clocks
+
+# PIN TABLE
+
+# The pin map by edge, as an RST table from the final DEF.
+pin-table: $(REPORTS)/pin_table.rst
+
+$(REPORTS)/pin_table.rst: $(FINAL).def flow/pin_table.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pin_table.py $(FINAL).def > $@.new || { rm -f $@.new; false; }
+	mv $@.new $@
+
+.PHONY: pin-table
