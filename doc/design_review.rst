@@ -137,3 +137,110 @@ column names the test or run in this repository that covers it.
      - A new port ``ing_first`` marks the header, and after a reset the
        parser discards only up to the next ``ing_first``.
      - ``resets`` runs (a complete packet after each reset is played)
+
+Core clock tree
+---------------
+
+The core clock tree of the plan ("Core clock tree" and its insertion budget) was
+reviewed before it was built, by a reviewer with only the requirements and that
+section, who worked the cases below through it with the slow Liberty and the
+floorplan. The runs that cover each row are in the run records (tree attempts A1 to
+A3, routed run R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The budget's trunk and distribution figures were not derated and
+       took a 1.9 mm net at 0.35 ns. Worked through, a sink in the west
+       band came to 4.44 ns, and sinks 700 to 800 um from a single gate
+       copy to 4.65 ns.
+     - serious
+     - Derated figures in the budget; each region is cut into taps at
+       most about 400 um from their sinks, and each gate copy serves about
+       200 registers.
+     - clock report by segment, R11
+   * - T2
+     - The bins' second gate (bin gates sdlclkp_1 and _2 after repair)
+       took the bins path to about 4.8 ns.
+     - serious
+     - The bin gates take the RTL's sdlclkp_4 back and are not resized;
+       their copies of the bins gate stand beside them and take the clock
+       from two early branches of the trunk's first stage.
+     - A3 at the tree stage; clock report, R11
+   * - T3
+     - Taps near the root (upper and lower east bands) arrived 0.75 ns
+       before the west band at ss and 0.39 ns at ff.
+     - serious
+     - Each early tap gets clock delay cells ahead of its driver, chosen
+       by the timing of the built trunk.
+     - tap report in the tree stage's log, R11
+   * - T4
+     - The skew budget added up to 0.85 ns with the bins' extra gate
+       level, before on-chip variation.
+     - serious
+     - The bins' offset is taken by the early branches; the skew is
+       measured on the routed design.
+     - clock report, R11
+   * - T5
+     - Few sinks of a gate at a tap had no copy of their own, and the
+       lockup latches stood up to 1.2 mm from the gate that clocks them.
+     - serious
+     - A gate's group of fewer than 40 registers at a tap joins its
+       nearest larger group; each lockup latch is placed beside the flop
+       that launches into it.
+     - A3 at the tree stage; clock report, R11
+   * - T6
+     - Chains were stitched by the original gates, so a chain can pass
+       from one copy to another without a lockup latch; skew between
+       copies is about 0.3 ns at ff.
+     - serious
+     - Hold on these hops is repaired under the shift constraints in the
+       ECO; the latches stay where the original root changes.
+     - shift hold at ff, R11 and S5; scan shift simulation
+   * - T7
+     - Regions now part at the splitters, so about 0.9 ns of tree is
+       unshared at ff and the 5 % derate takes 0.09 ns of hold margin.
+     - minor
+     - Hold is repaired at ff with its margin and checked in all modes.
+     - hold at ff in mode_a, mode_b and shift, R11 and S5
+   * - T8
+     - The root phases depend on the root's load, and R10 left 7 ps at ss.
+     - minor
+     - One small inverter (clkinv_8) is the root's only load; the phases
+       are measured at ss, tt and ff. The plan states the 50 % source duty
+       cycle.
+     - clock report at three corners, R11
+   * - T9
+     - The trunk cannot cross the SRAMs; the 60 um channel to the lower
+       band is full of read logic.
+     - serious
+     - The plan names each branch's route; global route overflow is
+       checked with the trunk's rule in place.
+     - global route stage, R11
+   * - T10
+     - The SRAM read-clock leaves (clkbuf_16) were plain sinks, so those
+       flops and SRAM pins ran about 0.36 ns late.
+     - minor
+     - The SRAM leaves of each gate take a copy of their own at each tap.
+     - clock report (SRAM pins against the mean), R11
+   * - T11
+     - A clkbuf_4 balance buffer is 52 ps faster than a gate copy at ss
+       and 14 ps slower at ff.
+     - minor
+     - Accepted: the difference lies inside the skew budget.
+     - clock report at three corners, R11
+   * - T12
+     - pkt_clk and ring_clk had no budget, the copies' enable nets were
+       unstated, and the samp_b root path was not measured.
+     - minor
+     - The copies take the gate's enable and test enable nets; the clock
+       report measures both modes and every domain; the routed netlist is
+       proved equal to the RTL with the copies in it.
+     - clock report in mode_a and mode_b; ``make equiv``, R11
