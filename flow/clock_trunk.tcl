@@ -228,10 +228,6 @@ set splitter_points [dict create \
 if {[dict exists $group_taps north]} {
   dict set splitter_points north [mean_point [lmap tap [dict get $group_taps north] {lrange $tap 1 2}]]
 }
-if {[dict exists $group_taps middle]} {
-  set top_tap [lindex [lsort -real -index 2 [dict get $group_taps middle]] end]
-  dict set splitter_points middle [list $middle_x [lindex $top_tap 2]]
-}
 set root_stage_net [trunk_stage root $::env(CTS_ROOT_CELL) $root_x [expr {$root_y - 2.72}] $root_db_net]
 set tap_nets [dict create]
 set group_nets [dict create]
@@ -241,7 +237,23 @@ foreach group $groups {
   }
   set group_net [trunk_stage root_$group $trunk_cell $root_x [expr {$root_y - 5.44}] $root_stage_net]
   dict set group_nets $group $group_net
-  set splitter_net [trunk_stage group_$group $trunk_cell {*}[dict get $splitter_points $group] $group_net]
+
+  # A long way to the splitter is cut by pairs of repeaters along it, west along the
+  # north edge and then south, so that no stage drives much more than a segment.
+  lassign [dict get $splitter_points $group] splitter_x splitter_y
+  set across [expr {abs($root_x - $splitter_x)}]
+  set down [expr {abs($root_y - $splitter_y)}]
+  set pairs [expr {max(0, int(ceil(($across + $down) / $::env(CTS_TRUNK_SEGMENT) - 1.0) / 2.0))}]
+  for {set step 1} {$step <= 2 * $pairs} {incr step} {
+    set along [expr {($across + $down) * $step / (2.0 * $pairs + 1.0)}]
+    if {$along <= $across} {
+      set point [list [expr {$root_x + ($splitter_x < $root_x ? -$along : $along)}] [expr {$root_y - 5.44}]]
+    } else {
+      set point [list $splitter_x [expr {$root_y - ($along - $across)}]]
+    }
+    set group_net [trunk_stage repeat_${group}_$step $trunk_cell {*}$point $group_net]
+  }
+  set splitter_net [trunk_stage group_$group $trunk_cell $splitter_x $splitter_y $group_net]
   foreach tap [dict get $group_taps $group] {
     dict set tap_nets [lindex $tap 0] [trunk_stage tap_[lindex $tap 0] $trunk_cell {*}[lrange $tap 1 2] $splitter_net]
   }
@@ -496,9 +508,10 @@ set_cts_config -skip_nets $second_gate_nets
 
 # ROUTING RULE
 
-# The trunk's long nets take double width and spacing on met3 and met4, and stay on
-# those layers with the other clock nets that reach no register.
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+# The trunk's long nets take double spacing on met3 and met4, which cuts their
+# coupling; a wider wire would add more capacitance than its resistance saves on
+# these driver-limited stages.
+create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

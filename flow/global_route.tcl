@@ -7,7 +7,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 # Capacity is cut here and nowhere earlier, because the placer reads the same
 # adjustments and spreads the cells for them.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -126,6 +126,9 @@ export SRAM_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # The trunk's inverter. Each region is cut into taps along its long side. A gate gets a copy for each cluster of about this many of
 # its registers at a tap; the ungated ones hang on buffers of about a gate's delay.
 export CTS_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
+# Longest wire from a group driver or repeater on the way to its splitter: at 1 mm a
+# clkinv_16 keeps its slew near 0.3 ns at ss.
+export CTS_TRUNK_SEGMENT = 1000
 # The first stage, beside the core root: its input load sets the root's phases, and
 # a clkinv_16 there left the high phase at 4.500 ns at ss.
 export CTS_ROOT_CELL = sky130_fd_sc_hd__clkinv_8
@@ -139,7 +142,7 @@ export CTS_COPY_MIN = 40
 # How far a tap may lie from the latest one before it is delayed, and how far ahead
 # the branch for the second gates (the bins') is held.
 export CTS_TAP_TOLERANCE = 0.08
-export CTS_SECOND_GATE_LEAD = 0.50
+export CTS_SECOND_GATE_LEAD = 0.25
 # Clock delay cells for early taps, from the slowest (about 1.2, 0.6, 0.4 and 0.3 ns at
 # ss with a tap driver as load).
 export CTS_TAP_DELAYS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
@@ -150,7 +153,7 @@ export CTS_SMALL_BALANCE_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
 # delay at the same drive.
 export CTS_TREE_CELLS = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO \
-  CTS_TRUNK_CELL CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
+  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
 
 # The specification's targets: skew and insertion in ns for each clock, and the
 # narrowest pulse at the core root.
@@ -170,9 +173,7 @@ CTS_REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
 # escapes, and overflow there with any cut of capacity (0.05 on met1 and met2 left 19
 # edges over), so the tracks are left whole.
 export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
-# Clock nets that reach no register, the trunk among them, stay on the upper layers.
-export CLOCK_ROUTING_LAYERS = met3-met4
-GLOBAL_ROUTE_VARS = GRT_LAYER_ADJUSTMENTS CLOCK_ROUTING_LAYERS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
+GLOBAL_ROUTE_VARS = GRT_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
 
 # ANTENNAS
 
