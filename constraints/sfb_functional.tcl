@@ -119,9 +119,13 @@ set_false_path -hold -from [get_clocks samp_b] -to [get_clocks samp_a]
 # be timed as synchronous paths across the whole root delay. They are crossings all the
 # same: the select is sampled by two source stages, and frame timing waits until two core
 # stages read only the new branch, so a capture one edge early or late changes nothing.
+# The select moves only at a frame end with the data path held. The testbench assertion
+# core_source_steady fails when an IF output changes off the rising edges of the source in use.
 set select_stage [get_pins "u_clocking.u_mux.u_${core_branch}_sync.stage_q\[0\]*/D"]
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core] -to $select_stage
 set_false_path -hold -from [get_clocks core] -to $select_stage
+# Frame timing acts on the branch enables only while it holds the data path for the switch.
+# The testbench assertion switch_output_quiet fails when an IF output changes in that time.
 set enable_stage [get_pins {u_frame_timing.u_on_sync.stage_q[0]*/D}]
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks $core_source] -to $enable_stage
 set_false_path -hold -from [get_clocks $core_source] -to $enable_stage

@@ -244,3 +244,34 @@ A3, routed run R11).
        report measures both modes and every domain; the routed netlist is
        proved equal to the RTL with the copies in it.
      - clock report in mode_a and mode_b; ``make equiv``, R11
+
+Known weaknesses
+----------------
+
+Each row is a fault that a testbench is known to miss, with the reason. The design
+is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Fault not caught
+     - Severity
+     - Reason
+     - Seen with
+   * - W1
+     - A ring node that raises its request before its synchronised
+       acknowledge is low (the request state no longer waits for it)
+       passes the ring node unit testbench.
+     - minor
+     - The acknowledge synchroniser resets to 1, so that after a ring
+       reset a transfer that the core has not closed is never overlapped.
+       With a reset of legal length and all clocks running, the core drops
+       the acknowledge of the cut transfer within a few core cycles, long
+       before the node leaves its reset, and the guard is never needed.
+       Only a ring reset with the core clock held reaches it.
+     - a copy of the ring node unit testbench that stops the core clock
+       from each ring reset until the node raises its next request fails
+       on the fault (a read of ``0x67`` returns ``0x00FFFFFF``) and passes
+       without it

@@ -524,6 +524,39 @@ module sfb_tb;
     last_miss = -1;
   endtask
 
+  // CORE CLOCK ASSERTIONS
+
+  // The IF outputs are core registers and the simulation has no delays, so each of their changes
+  // falls in the time step of a rising edge of the source that drives the core. The check waits
+  // 1 ps because the edge times of that step may be recorded after the change.
+  realtime rise_a = -1.0;
+  realtime rise_b = -1.0;
+
+  always @(posedge samp_a) rise_a = $realtime;
+  always @(posedge samp_b) rise_b = $realtime;
+
+  always @(if_valid or if_frame or if_i or if_q) begin : output_change
+    realtime changed;
+    changed = $realtime;
+    #0.001;
+    output_change_check(changed);
+  end
+
+  function automatic void output_change_check(input realtime changed);
+    bit held;
+    realtime source_rise;
+    if (!monitor_on || !output_on || test_mode || core_rst_n !== 1'b1)
+      return;
+    held = out_paused && !strobe_on;
+    source_rise = core_source ? rise_b : rise_a;
+    switch_output_quiet: assert (!held)
+      else fail($sformatf("switch_output_quiet: IF output changed at %0.3f ns, data path held for a clock switch",
+                          changed));
+    core_source_steady: assert (!core_settled || changed == source_rise)
+      else fail($sformatf("core_source_steady: IF output changed at %0.3f ns, off the rising edges of %s",
+                          changed, core_source ? "samp_b" : "samp_a"));
+  endfunction
+
   // FRAMER
 
   logic [63:0] framer_queue [$];
