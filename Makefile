@@ -136,8 +136,14 @@ $(FINAL).gds: $(FINAL).def flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS)
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 VIEW_SDCS = $(MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
+VIEW_NETLISTS = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v
 
-views: $(VIEWS)/$(DESIGN).lef $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+
+# The final GDS already holds the fill cells, so the view is a hard link to it.
+$(VIEWS)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	ln -f $< $@
 
 $(VIEWS)/$(DESIGN)_%.spef: $(FINAL).def flow/extract.tcl
 	@mkdir -p $(@D)
@@ -145,22 +151,26 @@ $(VIEWS)/$(DESIGN)_%.spef: $(FINAL).def flow/extract.tcl
 	  $(PNR_RUN) flow/extract.tcl > $(BUILD)/logs/extract_$*.log 2>&1 || { tail -n 30 $(BUILD)/logs/extract_$*.log; false; }
 	mv $@.new $@
 
-# The timing views come from constraints without the port drivers, which would count
-# into every arc of the model; the copies stand in the build folder.
-VIEW_SDC_DIR = $(BUILD)/views/constraints
+# The timing models come from constraints without the port drivers, which would count
+# into every arc of the model. The copies stand in the build folder, outside the views.
+MODEL_SDC_DIR = $(BUILD)/model_constraints
 
-$(VIEW_SDC_DIR)/%: $(SDC_DIR)/%
+$(MODEL_SDC_DIR)/%: $(SDC_DIR)/%
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(SDC_FILES:$(SDC_DIR)/%=$(VIEW_SDC_DIR)/%)
-	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=$* SPEF_FILES=$< MODE_SDC=$(VIEW_SDC_DIR)/$(DESIGN)_mode_a.sdc \
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(SDC_FILES:$(SDC_DIR)/%=$(MODEL_SDC_DIR)/%)
+	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=$* SPEF_FILES=$< MODE_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_mode_a.sdc \
 	  LIBERTY=$@.new PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_$*.log; false; }
 	mv $@.new $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef flow/views.tcl $(SDC_FILES)
-	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=slow SPEF_FILES=$< MODE_SDC=$(SDC_DIR)/$(DESIGN)_$*.sdc \
+# The project's constraints pick the register that a port budget refers to in each
+# session anew. The view is written with the slow and fast corners loaded together, so
+# that its reference lies near the mean arrival at both.
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef flow/views.tcl $(SDC_FILES)
+	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS="slow fast" \
+	  SPEF_FILES="$(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef" MODE_SDC=$(SDC_DIR)/$(DESIGN)_$*.sdc \
 	  SDC=$@.new PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_$*.log; false; }
 	mv $@.new $@
@@ -170,6 +180,14 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL).def flow/views.tcl
 	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=typical ABSTRACT=$@.new PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_lef.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_lef.log; false; }
 	mv $@.new $@
+
+$(VIEW_NETLISTS) &: $(FINAL).def flow/views.tcl
+	@mkdir -p $(VIEWS)
+	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=typical NETLIST_VIEW=$(VIEWS)/$(DESIGN).v.new \
+	  POWER_NETLIST_VIEW=$(VIEWS)/$(DESIGN)_pg.v.new PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_netlists.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_netlists.log; false; }
+	mv $(VIEWS)/$(DESIGN).v.new $(VIEWS)/$(DESIGN).v
+	mv $(VIEWS)/$(DESIGN)_pg.v.new $(VIEWS)/$(DESIGN)_pg.v
 
 # CLOCK REPORT
 

@@ -77,3 +77,75 @@ $(REPORTS)/pin_table.rst: $(FINAL).def flow/pin_table.py
 	mv $@.new $@
 
 .PHONY: pin-table
+
+# HAND-OFF VIEWS
+
+# Each view is read back by the tool that takes it: the abstract, the timing models and
+# the netlist with supplies by the layout tool, the GDS by KLayout, and each mode's
+# constraints by OpenSTA with the plain netlist and the extraction of the corner. There
+# the port slack of the written constraints must be that of the project's own within
+# VIEW_SLACK_LIMIT percent, for setup at the slow corner and for hold at the fast one.
+VIEW_CHECK ?= $(REPORTS)/views
+CHECK_SDC_DIR ?= $(VIEWS)
+VIEW_SLACK_LIMIT = 2
+STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
+VIEW_SLACK = $(foreach mode,$(MODES),$(foreach corner,slow fast,\
+  $(VIEW_CHECK)/project_$(mode)_$(corner).slack $(VIEW_CHECK)/view_$(mode)_$(corner).slack))
+
+check-views: $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/gds.log $(VIEW_SLACK) $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) \
+  $(VIEW_SDCS) $(FINAL).def flow/check_views.py
+	@status=0; \
+	grep -E '^(netlist|abstract|model)' $(VIEW_CHECK)/readback.log; \
+	grep -E '^gds' $(VIEW_CHECK)/gds.log; \
+	$(PYTHON) flow/check_views.py abstract $(VIEWS)/$(DESIGN).lef --def $(FINAL).def --macro-lefs $(SRAM_LEFS) \
+	  --macro-layers met1 met2 met3 met4 --grid-layers met4 met5 --keepout $(KEEPOUT_SIZE) \
+	  --keepout-layers met1 met2 met3 met4 met5 --vertical-layer $(PIN_LAYER_VERTICAL) \
+	  --horizontal-layer $(PIN_LAYER_HORIZONTAL) || status=1; \
+	$(PYTHON) flow/check_views.py models $(VIEW_LIBS) --lef $(VIEWS)/$(DESIGN).lef \
+	  --constraints $(CHECK_SDC_DIR)/$(DESIGN)_mode_a.sdc || status=1; \
+	$(PYTHON) flow/check_views.py constraints $(MODES:%=$(CHECK_SDC_DIR)/$(DESIGN)_%.sdc) || status=1; \
+	for mode in $(MODES); do \
+	  $(PYTHON) flow/check_views.py slack $$mode --limit $(VIEW_SLACK_LIMIT) \
+	    $(VIEW_CHECK)/project_$${mode}_slow.slack $(VIEW_CHECK)/view_$${mode}_slow.slack \
+	    $(VIEW_CHECK)/project_$${mode}_fast.slack $(VIEW_CHECK)/view_$${mode}_fast.slack || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-views"; exit 1; fi; \
+	echo "PASS check-views"
+
+# Warnings of the layout tool that name a view fail the read-back, as errors do.
+$(VIEW_CHECK)/readback.log: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS)/$(DESIGN)_pg.v $(FINAL).def flow/check_views.tcl
+	@mkdir -p $(@D)
+	VIEW_DIR=$(VIEWS) LAYOUT_DEF=$(FINAL).def CORNERS="$(VIEW_CORNERS)" $(PNR_RUN) flow/check_views.tcl > $@.new 2>&1 \
+	  || { tail -n 30 $@.new; false; }
+	@if grep -E 'WARNING|ERROR' $@.new | grep -F '$(VIEWS)'; then echo "FAIL read-back of $(VIEWS)"; false; fi
+	mv $@.new $@
+
+$(VIEW_CHECK)/gds.log: $(VIEWS)/$(DESIGN).gds $(FINAL).def flow/check_gds.py
+	@mkdir -p $(@D)
+	$(GDS_RUN) -rd gds=$(VIEWS)/$(DESIGN).gds -rd layout_def=$(FINAL).def -rd top=$(DESIGN) \
+	  -rd fill="$(FILL_CELLS)" -r flow/check_gds.py > $@.new 2>&1 || { cat $@.new; false; }
+	mv $@.new $@
+
+# The project's constraints are read as the layout stages read them. A warning on
+# reading the written ones, such as an object not found, fails the check.
+define view_slack
+$(VIEW_CHECK)/project_%_$(1).slack: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_$(1).spef $(SDC_FILES) flow/port_slack.tcl
+	@mkdir -p $$(@D)
+	SLACK_SOURCE=project SLACK_LIB=$(LIB_$(2)) SLACK_NETLIST=$(VIEWS)/$(DESIGN).v SLACK_SPEF=$(VIEWS)/$(DESIGN)_$(1).spef \
+	  SLACK_SDC=$(SDC_DIR)/$(DESIGN)_$$*.sdc SLACK_REPORT=$$@.new $(STA_RUN) flow/port_slack.tcl > $$@.log 2>&1 \
+	  || { tail -n 30 $$@.log; false; }
+	mv $$@.new $$@
+
+$(VIEW_CHECK)/view_%_$(1).slack: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_$(1).spef $(CHECK_SDC_DIR)/$(DESIGN)_%.sdc \
+  flow/port_slack.tcl
+	@mkdir -p $$(@D)
+	SLACK_SOURCE=view SLACK_LIB=$(LIB_$(2)) SLACK_NETLIST=$(VIEWS)/$(DESIGN).v SLACK_SPEF=$(VIEWS)/$(DESIGN)_$(1).spef \
+	  SLACK_SDC=$(CHECK_SDC_DIR)/$(DESIGN)_$$*.sdc SLACK_REPORT=$$@.new $(STA_RUN) flow/port_slack.tcl > $$@.log 2>&1 \
+	  || { tail -n 30 $$@.log; false; }
+	@if grep -E '^(Warning|Error)' $$@.log; then echo "FAIL reading $(CHECK_SDC_DIR)/$(DESIGN)_$$*.sdc"; false; fi
+	mv $$@.new $$@
+endef
+$(eval $(call view_slack,slow,SLOW))
+$(eval $(call view_slack,fast,FAST))
+
+.PHONY: check-views

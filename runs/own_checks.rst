@@ -31,3 +31,97 @@ The exception check is the proof that the constraints' comments name: in the
 functional modes every scan-enable pin of the mux branch flops reads 0, and in
 shift every cut data input is deselected or feeds only deselected data inputs.
 On R8 it proved 4 pins in each functional mode and 123 in shift.
+
+Clock switch assertions
+-----------------------
+
+Two assertions of the top-level testbench stand for the same-source exceptions of the
+functional constraints, and their names are in the comments above those exceptions.
+Both watch the IF output ports, because the sign-off rules for the testbench allow no
+reference into the design and no ``bind``. The outputs are core registers and the
+simulation has no delays, so every output change falls in the time step of a rising
+edge of the source that drives the core.
+
+- ``core_source_steady`` (select stage): while the testbench has the core on a source,
+  every change of ``if_valid``, ``if_frame``, ``if_i`` or ``if_q`` falls on a rising
+  edge of that source.
+- ``switch_output_quiet`` (enable stage): from the pause before a clock switch until the
+  testbench restarts the strobes, no IF output changes.
+
+On the unchanged RTL all 11 runs pass in Verilator, with ``core_source_steady`` applied
+to between 2,042 and 39,698 output changes a run. Each assertion was then run once in
+the ``switch`` run on a copy of the RTL with a fault planted in frame timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Planted fault
+     - Result
+   * - ``core_source_steady``
+     - at the frame end of a switch request frame timing moves the mux select and
+       stays in ``RUN``, so the data path is never held
+     - ``33019.435 ns: MISMATCH core_source_steady: IF output changed at 33019.434 ns,
+       off the rising edges of samp_a``, BENCH FAIL
+   * - ``switch_output_quiet``
+     - frame timing goes from ``PAUSE`` back to ``RUN`` with ``run`` high instead of
+       waiting in ``SWITCHING``, so the data path runs through the switch
+     - ``32989.826 ns: MISMATCH switch_output_quiet: IF output changed at 32989.825 ns,
+       data path held for a clock switch``, BENCH FAIL
+
+Hand-off views
+--------------
+
+``check-views`` reads every hand-off view back with the tool that takes it. The
+written constraints of each mode are timed by OpenSTA on the view netlist and the
+extraction of the corner, next to the project's own constraints, and every port's
+slack must agree within 2 %, for setup at the slow corner and for hold at the fast
+one. On the layout of the ``e84779d`` flow with the packed channel enables of
+``d7ec2c4``, the largest difference was 0.93 % (hold at ``ing_data[28]``, 0.1491 ns
+against 0.1477 ns).
+
+We ran the budget check once with a copy of the written mode A constraints in which
+the ``-max`` input delay of ``ing_data[0]`` was raised from 7.2 to 7.5 ns, given to the
+target as ``CHECK_SDC_DIR``:
+
+.. code-block:: text
+
+   port slack in mode_a in ns, setup at the slow corner and hold at the fast one: ...
+   ports              dir        setup      view  diff %        hold      view  diff %
+   ing_data           input     5.9852    5.9865   4.553      0.1477    0.1491   0.931
+   FAIL mode_a setup ing_data[0]: 6.2611 ns against 6.5598 ns (4.55 % over 2.0 %)
+   slack: 1 failures
+   FAIL check-views
+   make: *** [check.mk:85: check-views] Error 1
+
+The other parts were each run once on a bad copy of their view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bad input
+     - Result
+   * - abstract against the DEF (``flow/check_views.py abstract``)
+     - LEF whose met3 obstruction ends at x = 2400 um
+     - ``FAIL keep-out open on met3`` and ``FAIL SRAMs open on met3`` for three
+       history SRAMs, exit 1
+   * - timing models against the mode A budgets (``flow/check_views.py models``)
+     - slow Liberty with the hold arc of ``frame_strobe`` renamed
+     - ``FAIL ...: frame_strobe lacks [('samp_a', 'hold_rising')]``, exit 1
+   * - constraints that stand alone (``flow/check_views.py constraints``)
+     - the project's own mode A constraints
+     - ``not a plain constraint`` on the three ``set`` lines and the ``source``
+       line, exit 1
+   * - reading the written constraints (OpenSTA)
+     - shift constraints whose reference pin is ``.../CLKX``
+     - ``Warning 363: ... pin '...CLKX' not found.``, exit 1
+   * - read-back by the layout tool (``flow/check_views.tcl``)
+     - fast Liberty with the pin ``frame_strobe`` renamed
+     - ``model fast lacks pin frame_strobe``, exit 1
+   * - read-back by the layout tool (``flow/check_views.tcl``)
+     - netlist with supplies without one fill cell
+     - ``350475 instances for 350476 in the DEF``, exit 1
+   * - GDS (``flow/check_gds.py``)
+     - GDS without 10 of its ``fill_1`` cells
+     - ``sky130_fd_sc_hd__fill_1: 45148 in the GDS, 45158 in the DEF``, exit 1
