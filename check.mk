@@ -21,9 +21,11 @@ signoff-coverage:
 signoff-early: $(BUILD)/9_repair.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/9_repair.def
 
-# The whole sign-off on the routed design.
+# The whole sign-off on the routed design; SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 .PHONY: check model-test signoff-function signoff-coverage signoff-early signoff
 

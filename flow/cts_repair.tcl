@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Setup is repaired at the slow corner and hold at the fast one, with a margin for
 # what routing and extraction add to the early paths.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

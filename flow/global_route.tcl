@@ -26,7 +26,7 @@ report_wire_length -net * -summary
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(TREE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -165,7 +165,11 @@ export CLOCK_BUDGET = root 1.15 trunk 1.06 distribution 0.82 gate 0.56 leaves 0.
 # POST-TREE REPAIR
 
 export HOLD_MARGIN = 0.12
-CTS_REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
+# Setup is repaired with a margin once the tree is built: the ECO on the routed layout
+# lost 0.05 to 0.2 ns of setup on the paths between late and early copies (runs R13,
+# R14), and its repair on the extracted layout does not win it back.
+export TREE_SETUP_MARGIN = 0.15
+CTS_REPAIR_VARS = SLEW_MARGIN CAP_MARGIN TREE_SETUP_MARGIN HOLD_MARGIN TIE_CELL
 
 # GLOBAL ROUTE
 
@@ -173,7 +177,7 @@ CTS_REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
 # escapes, and overflow there with any cut of capacity (0.05 on met1 and met2 left 19
 # edges over), so the tracks are left whole.
 export GRT_LAYER_ADJUSTMENTS = met1 0 met2 0 met3 0 met4 0
-GLOBAL_ROUTE_VARS = GRT_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN TIE_CELL
+GLOBAL_ROUTE_VARS = GRT_LAYER_ADJUSTMENTS SLEW_MARGIN CAP_MARGIN TREE_SETUP_MARGIN HOLD_MARGIN TIE_CELL
 
 # ANTENNAS
 
