@@ -44,7 +44,8 @@ def remove_port(text, port):
 # LOCKUP LATCHES
 
 # A lockup latch sits on a scan path alone. Its output may reach only scan data pins,
-# through buffers and inverters at most, or the bypass would change the function. Any
+# through buffers and inverters at most, and antenna diodes, or the bypass would
+# change the function. Any
 # drive strength of the latch counts, since repair may resize it.
 def check_scan_only(net, loads, cells, name):
     pending = [net]
@@ -59,6 +60,9 @@ def check_scan_only(net, loads, cells, name):
         for load, pin in loads[current]:
             master, pins = cells[load]
             if SCAN_FLOP.match(master) and pin == 'SCD':
+                continue
+            # An antenna diode is a load without a function.
+            if master.startswith('sky130_fd_sc_hd__diode_') and pin == 'DIODE':
                 continue
             if REPEATER.match(master) and pin == 'A':
                 pending.extend(net for output, net in pins.items() if output in OUTPUT_PINS)
