@@ -181,7 +181,7 @@ proc trunk_stage {name cell x y input_net} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $master clock_trunk_$name]
-  set net [odb::dbNet_create $block clock_trunk_$name]
+  set net [odb::dbNet_create $block clock_trunk_net_$name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -381,7 +381,7 @@ dict for {gate entries} $gated {
             [$inst findITerm [[$term getMTerm] getName]] connect $net
           }
         }
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_clock]
         $output setSigType CLOCK
         [$inst findITerm GCLK] connect $output
       }
@@ -421,7 +421,7 @@ dict for {tap pins} $ungated {
       set master [[ord::get_db] findMaster $::env(CTS_SMALL_BALANCE_BUFFER)]
     }
     set inst [odb::dbInst_create $block $master clock_balance_${tap}_$part]
-    set net [odb::dbNet_create $block clock_balance_${tap}_$part]
+    set net [odb::dbNet_create $block clock_balance_net_${tap}_$part]
     $net setSigType CLOCK
     [$inst findITerm A] connect [dict get $tap_nets $tap]
     [$inst findITerm X] connect $net
@@ -479,7 +479,7 @@ dict for {tap target} $targets {
       set master [[ord::get_db] findMaster $cell]
       set name clock_trunk_delay_${tap}_$count
       set delay [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block clock_trunk_net_delay_${tap}_$count]
       $net setSigType CLOCK
       [$delay findITerm A] connect $feed
       [$delay findITerm X] connect $net
