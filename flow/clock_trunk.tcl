@@ -243,7 +243,7 @@ foreach group $groups {
   lassign [dict get $splitter_points $group] splitter_x splitter_y
   set across [expr {abs($root_x - $splitter_x)}]
   set down [expr {abs($root_y - $splitter_y)}]
-  set pairs [expr {max(0, int(ceil(($across + $down) / $::env(CTS_TRUNK_SEGMENT) - 1.0) / 2.0))}]
+  set pairs [expr {max(0, int(ceil(($across + $down) / $::env(CTS_TRUNK_SEGMENT) / 2.0 - 0.5)))}]
   for {set step 1} {$step <= 2 * $pairs} {incr step} {
     set along [expr {($across + $down) * $step / (2.0 * $pairs + 1.0)}]
     if {$along <= $across} {
@@ -272,7 +272,35 @@ proc early_branch {x} {
 if {[llength $second_gates] > 0} {
   set early_root_net [trunk_stage early_root $::env(CTS_EARLY_ROOT_CELL) [expr {$root_x + 6.0}] [expr {$root_y - 2.72}] $root_db_net]
   for {set branch 0} {$branch < $early_branches} {incr branch} {
-    dict set tap_nets early_$branch [trunk_stage early_$branch $trunk_cell [expr {$root_x + 6.0}] [expr {$root_y - 5.44 - 2.72 * $branch}] $early_root_net]
+
+    # Each branch runs west along the north edge and then south to the centroid of its
+    # gates, cut by pairs of repeaters like the groups' wires; its last stage stands at
+    # that centroid and drives the copies around it.
+    set members {}
+    foreach pin $second_gates {
+      if {[early_branch [lindex [pin_location $pin] 0]] == $branch} {
+        lappend members $pin
+      }
+    }
+    lassign [centroid $members] end_x end_y
+    set start_x [expr {$root_x + 6.0}]
+    set start_y [expr {$root_y - 5.44 - 2.72 * $branch}]
+    set across [expr {abs($start_x - $end_x)}]
+    set down [expr {abs($start_y - $end_y)}]
+    set pairs [expr {max(0, int(ceil(($across + $down) / $::env(CTS_TRUNK_SEGMENT) / 2.0 - 0.5)))}]
+    set net $early_root_net
+    for {set step 0} {$step <= 2 * $pairs} {incr step} {
+      set along [expr {$pairs == 0 ? 0.0 : ($across + $down) * $step / (2.0 * $pairs)}]
+      if {$along <= $across} {
+        set point [list [expr {$start_x + ($end_x < $start_x ? -$along : $along)}] $start_y]
+      } else {
+        set point [list $end_x [expr {$start_y - ($along - $across)}]]
+      }
+      set stage [expr {$step == 2 * $pairs ? "early_$branch" : "early_${branch}_feed_$step"}]
+      set cell [expr {$step == 0 && $pairs > 0 ? $::env(CTS_EARLY_FEED_CELL) : $trunk_cell}]
+      set net [trunk_stage $stage $cell {*}$point $net]
+    }
+    dict set tap_nets early_$branch $net
   }
 }
 

@@ -136,6 +136,9 @@ export CTS_ROOT_CELL = sky130_fd_sc_hd__clkinv_8
 # clkinv_16 drivers, which keeps each branch's slew under the limit.
 export CTS_EARLY_ROOT_CELL = sky130_fd_sc_hd__clkinv_4
 export CTS_EARLY_BRANCHES = 4
+# The first stage of a branch with repeaters stands beside the root and drives only its
+# first segment, so a smaller inverter keeps the clkinv_4's load and slew down.
+export CTS_EARLY_FEED_CELL = sky130_fd_sc_hd__clkinv_8
 export CTS_TAP_SPLITS = north 3 middle 3 bands 1 upper 2 lower 3
 export CTS_COPY_SINKS = 200
 export CTS_COPY_MIN = 40
@@ -153,7 +156,7 @@ export CTS_SMALL_BALANCE_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
 # delay at the same drive.
 export CTS_TREE_CELLS = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO \
-  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
+  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_EARLY_FEED_CELL CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
 
 # The specification's targets: skew and insertion in ns for each clock, and the
 # narrowest pulse at the core root.
