@@ -78,10 +78,12 @@ models are run-time copies with their per-access messages turned off.
 Results
 -------
 
-Both runs are at commit ``e84779d``. The netlist is ``build/final/sfb.v``
-of the layout build at that commit (sha256 ``248a9b77ba0b015b``, 132,097
-instances). Both runs pass all 32 cases. The netlist run printed exactly
-the RTL run's table, so one table serves for both.
+Both runs are at commit ``8dcfc82``, the release layout (run R17). The
+netlist is ``build/final/sfb.v`` of that build (sha256 ``f660ee43b7cb7e3b``).
+Both runs pass all 32 cases. The netlist run printed exactly the RTL run's
+table, so one table serves for both. The same table came from the layout of
+R10 at commit ``e84779d`` (netlist sha256 ``248a9b77ba0b015b``), before the
+clock trunk.
 
 .. csv-table:: Switching cases (times in ns)
    :header: Case, Switch, Offset, Shortest high, Shortest low, Longest low, Resume strobe, Cycles after strobe, Samples compared, Differ, RTL, Netlist
@@ -148,8 +150,8 @@ come from static timing of the routed design, below.
 Root phases on the routed design
 --------------------------------
 
-The clock report of the same layout (extracted parasitics) gives the delay
-of each source edge to the core root. The high phase is the half period
+The clock report of the same layout (R17, extracted parasitics) gives the
+delay of each source edge to the core root. The high phase is the half period
 plus the fall delay less the rise delay.
 
 We take both sources at 50 % duty cycle. The plan gives no duty cycle for
@@ -168,57 +170,59 @@ waveform, which is 50 %. This is an assumption of every figure below.
      - Result
    * - A
      - ss
-     - 1.147
-     - 1.133
-     - 4.507
-     - 4.535
+     - 1.204
+     - 1.184
+     - 4.501
+     - 4.541
      - pass
    * - A
      - tt
-     - 0.606
-     - 0.601
-     - 4.516
-     - 4.526
+     - 0.636
+     - 0.626
+     - 4.511
+     - 4.531
      - pass
    * - A
      - ff
-     - 0.402
-     - 0.399
-     - 4.519
-     - 4.523
+     - 0.421
+     - 0.415
+     - 4.515
+     - 4.527
      - pass
    * - B
      - ss
+     - 1.223
      - 1.202
-     - 1.182
      - 5.405
      - 5.445
      - pass
    * - B
      - tt
-     - 0.638
-     - 0.627
-     - 5.414
-     - 5.436
+     - 0.650
+     - 0.637
+     - 5.412
+     - 5.438
      - pass
    * - B
      - ff
-     - 0.420
-     - 0.414
-     - 5.419
-     - 5.431
+     - 0.429
+     - 0.421
+     - 5.417
+     - 5.433
      - pass
 
-The narrowest phase is the mode A high phase at ss, 7 ps above the limit.
-A ``samp_a`` duty cycle below 49.92 % would take it under 4.5 ns, so the
-limit holds only for a source within about 0.08 % of 50 %.
+The narrowest phase is the mode A high phase at ss, 1 ps above the limit
+(7 ps on the stock tree of R10). A ``samp_a`` duty cycle below 49.99 % would
+take it under 4.5 ns, so the limit holds only for a source within about
+0.01 % of 50 %. The trunk's first stage beside the core root is a clkinv_8
+for this reason: with a clkinv_16 the high phase was 4.500 ns.
 
 The latch-based gates pass whole source pulses, so the hand-over adds no
 short high phase. Its low phase runs from the last fall through one branch
 to the first rise through the other. At ss the rise of the new branch is
-0.069 ns later than the fall of the old one from A to B, and 0.035 ns
-earlier from B to A, so the shortest hand-over low phase of the routed
-design at ss is about 12.93 ns (12.970 ns simulated, less 0.035 ns).
+0.039 ns later than the fall of the old one from A to B, and 0.002 ns later
+from B to A, so the shortest hand-over low phase of the routed design at ss
+is at least the 12.97 ns simulated.
 
 Planted fault
 -------------

@@ -170,3 +170,93 @@ flow's own reports are the source until the sign-off row.
      - none
      - drc passes
      - not recorded
+   * - Q1
+     - ``d7ec2c4`` RTL on the layout of R10
+     - sign-off ``rtl`` check alone
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not recorded (netlist of R10)
+   * - M1
+     - ``d7ec2c4`` RTL
+     - sign-off bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not recorded (sources only)
+   * - A1 to A4
+     - tree attempts on R10's placement (``2fc95bb`` to ``ae8f4cc``)
+     - tree stage, global route for A3 and A4
+     - +0.049 (A4, mode A, global route)
+     - 0
+     - not judged
+     - none
+     - not routed
+     - 1.390 at global route (A4)
+   * - R11
+     - ``2fc95bb``, trunk A3
+     - GDS and hand-off views
+     - -1.233 (A)
+     - -6.011 (A)
+     - +0.120 (ff)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R12
+     - ``c6d317b``, four early branches
+     - GDS and hand-off views
+     - -2.673 / -0.920 / +1.786
+     - -13.953 / -0.920 / 0
+     - +0.123 / +0.123 / +0.175 (ff)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R13
+     - ``ae8f4cc``, trunk A4
+     - GDS and hand-off views
+     - -0.020 / +1.133 / +1.639
+     - -0.030 / 0 / 0
+     - +0.122 / +0.122 / +0.177 (ff)
+     - none
+     - 0 router violations
+     - 1.390 at global route
+   * - R14
+     - R13 with a clock ECO (not committed)
+     - GDS and hand-off views
+     - -0.044 / +1.133 / +1.639
+     - -0.081 / 0 / 0
+     - +0.122 / +0.122 / +0.177 (ff)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R15
+     - ``e2d818a``
+     - GDS and hand-off views
+     - +0.136 / +1.429 / +1.721
+     - 0
+     - +0.123 / +0.123 / +0.177 (ff)
+     - none
+     - 0 router violations
+     - 1.417 at global route
+   * - R16
+     - ``1732845``, R15 with the trunk nets renamed, clean checkout
+     - GDS and hand-off views; sign-off stopped (electrical failed)
+     - +0.136 / +1.429 / +1.721
+     - 0
+     - +0.123 / +0.123 / +0.177 (ff)
+     - none
+     - 0 router violations
+     - 1.417 at global route
+   * - R17
+     - ``8dcfc82``, clean checkout (release layout)
+     - GDS and hand-off views
+     - +0.390 / +1.135 / +1.521
+     - 0
+     - +0.123 / +0.123 / +0.177 (ff)
+     - none
+     - 0 router violations
+     - 1.423 at global route; see S5
