@@ -50,7 +50,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Only the limits that fail are mended: with the placement's margins the repair buffers
   # long routed nets that meet their limits, and its buffers land where the wires were.
-  if {$limits > 0} {
+  if {$limits > 0 && $::env(ECO_DESIGN_REPAIR)} {
     repair_design
   }
   repair_timing -setup -setup_margin 0

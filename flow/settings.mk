@@ -204,7 +204,9 @@ export ECO_HOLD_MARGIN = 0.05
 # Rounds of repair and reroute on the extracted layout, at most. Further rounds were
 # seen to lengthen a long net's buffer chain on each pass (run R6).
 export ECO_ROUNDS = 1
-ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ROUTE_SEED FILL_CELLS TIE_CELL
+# Whether a round runs the design repair when limits fail; the shift round sets it off.
+export ECO_DESIGN_REPAIR = 1
+ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR ROUTE_SEED FILL_CELLS TIE_CELL
 
 # Cell pairs that break the implant spacing rule npc.2 where they abut in a row (run S3)
 # or stand 0.46 um apart across a row boundary (run S4); they are kept a gap apart.
