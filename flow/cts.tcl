@@ -146,8 +146,13 @@ foreach cell $branch_registers {
     dict set branch_buffers [get_full_name [get_property $driver instance]] [get_property $driver instance]
   }
 }
+# A clkbuf_2 of the RTL left their clock pins at 0.166 ns of slew at tt (run R17),
+# over the 0.15 ns that the registers of a tree may see; a clkbuf_4 has the same
+# input load on the source root.
+set branch_master [[ord::get_db] findMaster $::env(CTS_BRANCH_BUFFER)]
 dict for {name buffer} $branch_buffers {
   place_at [db_inst $buffer] [expr {$x - $width / 2.0}] [expr {$y - 2 * $row_height}]
+  [db_inst $buffer] swapMaster $branch_master
 }
 puts "clock roots: [llength $root_cells] cells: [join [lsort [dict keys $root_names]] { }]"
 puts "branch clock buffers: [join [dict keys $branch_buffers] { }]"

@@ -119,6 +119,7 @@ REPAIR_VARS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN
 # Skew the tree may spend, well inside the specification's 0.6 ns for what routing adds.
 export CTS_MAX_SKEW = 0.3
 export CTS_SMALL_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export CTS_BRANCH_BUFFER = sky130_fd_sc_hd__clkbuf_4
 # Each SRAM's capture flops are clocked in groups of this many, with the strongest clock
 # buffer, which keeps the clock pins under 0.15 ns of slew at the typical corner.
 export SRAM_LEAF_SIZE = 11
@@ -155,7 +156,7 @@ export CTS_SMALL_BALANCE_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
 # The builder's cells behind the gates: inverters, which take about half a buffer's
 # delay at the same drive.
 export CTS_TREE_CELLS = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
-CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO \
+CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER CTS_BRANCH_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO \
   CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_EARLY_FEED_CELL CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
 
 # The specification's targets: skew and insertion in ns for each clock, and the
