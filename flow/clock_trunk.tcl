@@ -297,7 +297,8 @@ if {[llength $second_gates] > 0} {
         set point [list $end_x [expr {$start_y - ($along - $across)}]]
       }
       set stage [expr {$step == 2 * $pairs ? "early_$branch" : "early_${branch}_feed_$step"}]
-      set cell [expr {$step == 0 && $pairs > 0 ? $::env(CTS_EARLY_FEED_CELL) : $trunk_cell}]
+      set segment [expr {$pairs == 0 ? 0.0 : ($across + $down) / (2.0 * $pairs)}]
+      set cell [expr {$step == 0 && $pairs > 0 && $segment <= $::env(CTS_TRUNK_SEGMENT) ? $::env(CTS_EARLY_FEED_CELL) : $trunk_cell}]
       set net [trunk_stage $stage $cell {*}$point $net]
     }
     dict set tap_nets early_$branch $net

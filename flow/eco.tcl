@@ -50,11 +50,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Only the limits that fail are mended: with the placement's margins the repair buffers
   # long routed nets that meet their limits, and its buffers land where the wires were.
-  if {$limits > 0 && $::env(ECO_DESIGN_REPAIR)} {
+  if {$limits > 0 && $::env(ECO_DESIGN_REPAIR) eq "before_timing"} {
     repair_design
   }
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {$::env(ECO_DESIGN_REPAIR) eq "after_hold"} {
+    repair_design
+  }
 
   # Only the new and resized cells may move; the rest stay where they were routed.
   set locked {}

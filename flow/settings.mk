@@ -138,7 +138,8 @@ export CTS_ROOT_CELL = sky130_fd_sc_hd__clkinv_8
 export CTS_EARLY_ROOT_CELL = sky130_fd_sc_hd__clkinv_4
 export CTS_EARLY_BRANCHES = 4
 # The first stage of a branch with repeaters stands beside the root and drives only its
-# first segment, so a smaller inverter keeps the clkinv_4's load and slew down.
+# first segment, so a smaller inverter keeps the clkinv_4's load and slew down, where
+# that segment is no longer than a trunk segment.
 export CTS_EARLY_FEED_CELL = sky130_fd_sc_hd__clkinv_8
 export CTS_TAP_SPLITS = north 3 middle 3 bands 1 upper 2 lower 3
 export CTS_COPY_SINKS = 200
@@ -205,8 +206,9 @@ export ECO_HOLD_MARGIN = 0.05
 # Rounds of repair and reroute on the extracted layout, at most. Further rounds were
 # seen to lengthen a long net's buffer chain on each pass (run R6).
 export ECO_ROUNDS = 1
-# Whether a round runs the design repair when limits fail; the shift round sets it off.
-export ECO_DESIGN_REPAIR = 1
+# When a round runs the design repair: before the timing repair where limits fail,
+# or after the hold repair (the shift round).
+export ECO_DESIGN_REPAIR = before_timing
 ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR ROUTE_SEED FILL_CELLS TIE_CELL
 
 # Cell pairs that break the implant spacing rule npc.2 where they abut in a row (run S3)
