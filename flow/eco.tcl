@@ -31,6 +31,20 @@ proc misses {} {
   return [list $setup $hold $limits]
 }
 
+# The strips between the core's west edge and the playout SRAMs are narrower than an
+# SRAM's halo. A repair buffer legalized there hangs its net on a detour round the
+# SRAM (1.87 ns of slew in run R20), so new cells are kept out of them.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] < 2 * $::env(MACRO_HALO) * [$block getDbUnitsPerMicron]} {
+    odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]
+  }
+}
+
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lassign [misses] setup hold limits
   puts [format "before round %d: setup %.3f ns, hold %.3f ns, limit violations %d" $round $setup $hold $limits]

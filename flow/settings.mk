@@ -209,7 +209,7 @@ export ECO_ROUNDS = 1
 # When a round runs the design repair: before the timing repair where limits fail,
 # or after the hold repair (the shift round).
 export ECO_DESIGN_REPAIR = before_timing
-ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR ROUTE_SEED FILL_CELLS TIE_CELL
+ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR MACRO_HALO ROUTE_SEED FILL_CELLS TIE_CELL
 
 # Cell pairs that break the implant spacing rule npc.2 where they abut in a row (run S3)
 # or stand 0.46 um apart across a row boundary (run S4); they are kept a gap apart.
