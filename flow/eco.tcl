@@ -35,13 +35,14 @@ proc misses {} {
 # SRAM's halo. A repair buffer legalized there hangs its net on a detour round the
 # SRAM (1.87 ns of slew in run R20), so new cells are kept out of them.
 set core [$block getCoreArea]
+set strip_blockages {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   if {[$box xMin] - [$core xMin] < 2 * $::env(MACRO_HALO) * [$block getDbUnitsPerMicron]} {
-    odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]
+    lappend strip_blockages [odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
   }
 }
 
@@ -130,6 +131,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     write_spef $::env(SPEF_DIR)/eco_$corner.spef
     read_spef -corner $corner $::env(SPEF_DIR)/eco_$corner.spef
   }
+}
+foreach blockage $strip_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 lassign [misses] setup hold limits
 puts [format "after the rounds: setup %.3f ns, hold %.3f ns, limit violations %d" $setup $hold $limits]
