@@ -31,21 +31,6 @@ proc misses {} {
   return [list $setup $hold $limits]
 }
 
-# The strips between the core's west edge and the playout SRAMs are narrower than an
-# SRAM's halo. A repair buffer legalized there hangs its net on a detour round the
-# SRAM (1.87 ns of slew in run R20), so new cells are kept out of them.
-set core [$block getCoreArea]
-set strip_blockages {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] - [$core xMin] < 2 * $::env(MACRO_HALO) * [$block getDbUnitsPerMicron]} {
-    lappend strip_blockages [odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
-  }
-}
-
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lassign [misses] setup hold limits
   puts [format "before round %d: setup %.3f ns, hold %.3f ns, limit violations %d" $round $setup $hold $limits]
@@ -83,7 +68,22 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       lappend locked $inst
     }
   }
+  # The strips between the core's west edge and the playout SRAMs are narrower than
+  # an SRAM's halo. A repair buffer legalized there hangs its net on a detour round
+  # the SRAM (1.87 ns of slew in run R20), so new cells are kept out of them while
+  # they are placed.
+  set core [$block getCoreArea]
+  set strip_blockages {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] - [$core xMin] < 2 * $::env(MACRO_HALO) * [$block getDbUnitsPerMicron]} {
+      lappend strip_blockages [odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+    }
+  }
   detailed_placement
+  foreach blockage $strip_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -131,9 +131,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     write_spef $::env(SPEF_DIR)/eco_$corner.spef
     read_spef -corner $corner $::env(SPEF_DIR)/eco_$corner.spef
   }
-}
-foreach blockage $strip_blockages {
-  odb::dbBlockage_destroy $blockage
 }
 lassign [misses] setup hold limits
 puts [format "after the rounds: setup %.3f ns, hold %.3f ns, limit violations %d" $setup $hold $limits]
