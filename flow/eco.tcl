@@ -55,9 +55,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  if {$::env(ECO_DESIGN_REPAIR) eq "after_hold"} {
-    repair_design
-  }
 
   # Only the new and resized cells may move; the rest stay where they were routed.
   set locked {}
@@ -68,22 +65,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       lappend locked $inst
     }
   }
-  # The strips between the core's west edge and the playout SRAMs are narrower than
-  # an SRAM's halo. A repair buffer legalized there hangs its net on a detour round
-  # the SRAM (1.87 ns of slew in run R20), so new cells are kept out of them while
-  # they are placed.
-  set core [$block getCoreArea]
-  set strip_blockages {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box xMin] - [$core xMin] < 2 * $::env(MACRO_HALO) * [$block getDbUnitsPerMicron]} {
-      lappend strip_blockages [odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
-    }
-  }
   detailed_placement
-  foreach blockage $strip_blockages {
-    odb::dbBlockage_destroy $blockage
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -206,10 +206,10 @@ export ECO_HOLD_MARGIN = 0.05
 # Rounds of repair and reroute on the extracted layout, at most. Further rounds were
 # seen to lengthen a long net's buffer chain on each pass (run R6).
 export ECO_ROUNDS = 1
-# When a round runs the design repair: before the timing repair where limits fail,
-# or after the hold repair (the shift round).
+# Whether a round runs the design repair where limits fail (before_timing) or not
+# (none, the shift round).
 export ECO_DESIGN_REPAIR = before_timing
-ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR MACRO_HALO ROUTE_SEED FILL_CELLS TIE_CELL
+ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR ROUTE_SEED FILL_CELLS TIE_CELL
 
 # Cell pairs that break the implant spacing rule npc.2 where they abut in a row (runs
 # S3 and S5's first attempt on R17) or stand 0.46 um apart across a row boundary (run
