@@ -185,7 +185,8 @@ single stage each. The repeater count had also been rounded down, so no way unde
 
 R17 gives each early branch a pair of repeaters from a clkinv_8 beside the root and
 a last stage at the centroid of its gates, and rounds the count up (the lower
-group's way now also has a pair). It is the release layout (commit ``8dcfc82``).
+group's way now also has a pair). Its sign-off and the runs after it, up to the
+release layout R22, are in the record of S5.
 
 .. list-table:: R17, routed
    :header-rows: 1

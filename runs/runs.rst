@@ -259,4 +259,49 @@ flow's own reports are the source until the sign-off row.
      - +0.123 / +0.123 / +0.177 (ff)
      - none
      - 0 router violations
-     - 1.423 at global route; see S5
+     - 1.423 at global route
+   * - S5b
+     - ``8dcfc82`` layout of R17 (S5a on R16 was stopped)
+     - whole sign-off, not recorded
+     - +0.390 / +1.135 / +1.521 (flow); slack passed
+     - 0
+     - +0.123 / +0.123 / +0.177 (flow); slack passed
+     - none
+     - 1 npc.2 marker; lvs and routing pass; electrical and clocks failed
+     - see R17
+   * - R18 to R21
+     - ``386cf4a`` to ``7e092f5``, shift ECO and branch buffer trials
+     - GDS and hand-off views (R21: ECO stopped)
+     - +0.293 / not recorded / +1.901 (R20)
+     - 0
+     - +0.115 / +0.115 / +0.125 (R20, ECO's view)
+     - none
+     - 0 router violations
+     - not recorded
+   * - R22
+     - ``9bb7674``, clean checkout (release layout)
+     - GDS and hand-off views
+     - +0.296 / +0.610 / +1.901
+     - 0
+     - +0.125 / +0.125 / +0.175 (ff)
+     - none
+     - 0 router violations
+     - 1.413 at global route; see S5
+   * - R23
+     - R22 with two ECO rounds (not committed)
+     - GDS and hand-off views
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - 0 router violations
+     - not recorded
+   * - S5
+     - ``9bb7674`` layout of R22
+     - whole sign-off, recorded
+     - +0.349 / +0.540 / +1.945
+     - 0
+     - +0.120 / +0.120 / +0.157 (ff)
+     - none
+     - 1 npc.2 marker; lvs and routing pass; electrical failed (5 pins)
+     - 1.384 placed, 131,969 instances

@@ -3,17 +3,17 @@ sfb,bench_cycles,13147
 sfb,bench_if_samples_per_kcycle,1000
 sfb,bench_output_end_ns,112121
 sfb,bench_output_start_ns,98232
-sfb,cell_area_um2,1.36832e+06
+sfb,cell_area_um2,1.38424e+06
 sfb,core_area_um2,6.06632e+06
 sfb,die_area_um2,6.17311e+06
 sfb,die_aspect_ratio,1.30014
-sfb,excepted_endpoints,18365
+sfb,excepted_endpoints,18359
 sfb,exceptions,38
-sfb,hold_slack_ns,0.113316
+sfb,hold_slack_ns,0.11994
 sfb,max_delays_ns,9
 sfb,period_ns,9.042
-sfb,power_mw,162.517
-sfb,setup_slack_ns,0.328888
+sfb,power_mw,163.554
+sfb,setup_slack_ns,0.349479
 sfb,synth_cells,82879
-sfb,timed_endpoints,152403
-sfb,wire_length_um,6.20552e+06
+sfb,timed_endpoints,152778
+sfb,wire_length_um,6.66772e+06
