@@ -78,8 +78,10 @@ models are run-time copies with their per-access messages turned off.
 Results
 -------
 
-Both runs are at commit ``8dcfc82``, the release layout (run R17). The
-netlist is ``build/final/sfb.v`` of that build (sha256 ``f660ee43b7cb7e3b``).
+The netlist run is on the release layout (run R22, commit ``9bb7674``), the
+netlist ``build/final/sfb.v`` of that build (sha256 ``b0f776cc80d91972``), with
+the testbench at commit ``f65e009``; the RTL run at commit ``e2d818a`` (the RTL
+is unchanged since ``d7ec2c4``).
 Both runs pass all 32 cases. The netlist run printed exactly the RTL run's
 table, so one table serves for both. The same table came from the layout of
 R10 at commit ``e84779d`` (netlist sha256 ``248a9b77ba0b015b``), before the
@@ -150,7 +152,7 @@ come from static timing of the routed design, below.
 Root phases on the routed design
 --------------------------------
 
-The clock report of the same layout (R17, extracted parasitics) gives the
+The clock report of the same layout (R22, extracted parasitics) gives the
 delay of each source edge to the core root. The high phase is the half period
 plus the fall delay less the rise delay.
 
@@ -170,57 +172,57 @@ waveform, which is 50 %. This is an assumption of every figure below.
      - Result
    * - A
      - ss
-     - 1.204
-     - 1.184
-     - 4.501
-     - 4.541
+     - 1.196
+     - 1.176
+     - 4.502
+     - 4.540
      - pass
    * - A
      - tt
-     - 0.636
-     - 0.626
+     - 0.631
+     - 0.622
      - 4.511
      - 4.531
      - pass
    * - A
      - ff
-     - 0.421
-     - 0.415
+     - 0.418
+     - 0.413
      - 4.515
      - 4.527
      - pass
    * - B
      - ss
-     - 1.223
-     - 1.202
+     - 1.230
+     - 1.209
      - 5.405
      - 5.445
      - pass
    * - B
      - tt
-     - 0.650
-     - 0.637
-     - 5.412
-     - 5.438
+     - 0.653
+     - 0.640
+     - 5.413
+     - 5.437
      - pass
    * - B
      - ff
-     - 0.429
-     - 0.421
+     - 0.431
+     - 0.423
      - 5.417
      - 5.433
      - pass
 
-The narrowest phase is the mode A high phase at ss, 1 ps above the limit
-(7 ps on the stock tree of R10). A ``samp_a`` duty cycle below 49.99 % would
+The narrowest phase is the mode A high phase at ss, 2 ps above the limit
+(7 ps on the stock tree of R10). A ``samp_a`` duty cycle below 49.98 % would
 take it under 4.5 ns, so the limit holds only for a source within about
-0.01 % of 50 %. The trunk's first stage beside the core root is a clkinv_8
+0.02 % of 50 %. The trunk's first stage beside the core root is a clkinv_8
 for this reason: with a clkinv_16 the high phase was 4.500 ns.
 
 The latch-based gates pass whole source pulses, so the hand-over adds no
 short high phase. Its low phase runs from the last fall through one branch
 to the first rise through the other. At ss the rise of the new branch is
-0.039 ns later than the fall of the old one from A to B, and 0.002 ns later
+0.054 ns later than the fall of the old one from A to B, and 0.020 ns later
 from B to A, so the shortest hand-over low phase of the routed design at ss
 is at least the 12.97 ns simulated.
 
