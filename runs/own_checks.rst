@@ -125,3 +125,41 @@ The other parts were each run once on a bad copy of their view.
    * - GDS (``flow/check_gds.py``)
      - GDS without 10 of its ``fill_1`` cells
      - ``sky130_fd_sc_hd__fill_1: 45148 in the GDS, 45158 in the DEF``, exit 1
+
+Faults planted by sign-off
+--------------------------
+
+The faults of the clock switch and the hand-off views above, and a pair of cells that
+breaks the implant spacing rule, are now listed in the sign-off configuration. Its
+``faults`` check plants each one in a copy of the project and its build, and the fault
+must make a passing check fail. The three that need no layout were each caught in a
+run with ``--only faults`` (3 of 3 items, 51 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Result
+   * - ``select_without_pause``
+     - frame timing moves the select at the frame end and stays in ``RUN``
+     - ``switch`` run of the bench: sample 500 differs from the model at 33003.388 ns,
+       then ``MISMATCH core_source_steady`` at 33019.435 ns, BENCH FAIL
+   * - ``run_through_switch``
+     - frame timing goes from ``PAUSE`` back to ``RUN`` with ``run`` high
+     - ``switch`` run of the bench: ``MISMATCH switch_output_quiet`` at
+       32989.826 ns, BENCH FAIL
+   * - ``switch_enables_high``
+     - the switching testbench forces both branch enables by default
+     - ``make switching``: 14 short pulses in case 0, ``FAIL switching rtl``, exit 2
+
+The view budget and the spacing pair are planted only in a release run, because
+their checks read the routed views and the final database. Both commands take the
+final DEF as it stands (``make -o``), since a copy of the build leaves out the
+stage databases that the stage keys hash, and a plain ``make check-views`` there
+would synthesise and lay out the design again. The view budget change was tried by
+hand on the release layout: its written mode A constraints with the change, timed as
+the target does at both corners against the project's own slack, give
+``FAIL mode_a setup ing_data[0]: 6.3751 ns against 6.6760 ns (4.51 % over 2.0 %)``
+and ``slack: 1 failures``. The spacing pair has not been planted yet, because its
+check and plant script are still being written.
