@@ -113,6 +113,31 @@ dict for {name depth} $level {
   lappend ordered [list $name $depth]
 }
 set ordered [lsort -integer -index 1 [lsort -dictionary -index 0 $ordered]]
+
+# A clock gate that takes its clock from a port stands right after the first root cell
+# on that port's net: the gate's wire hangs on the port's weak driver, where each fF
+# narrows the high phase of the core clock by about 2 ps at ss.
+foreach port $source_ports {
+  set port_loads [names [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]]]
+  set gate_entries {}
+  foreach pair $ordered {
+    set cell [get_cells [lindex $pair 0]]
+    if {[dict exists $port_loads [lindex $pair 0]] && [get_property $cell is_clock_gate]} {
+      lappend gate_entries $pair
+    }
+  }
+  foreach pair $gate_entries {
+    set ordered [lsearch -all -inline -not -exact $ordered $pair]
+    set position 0
+    foreach other $ordered {
+      incr position
+      if {[dict exists $port_loads [lindex $other 0]]} {
+        break
+      }
+    }
+    set ordered [linsert $ordered $position $pair]
+  }
+}
 set pin_x {}
 foreach port $source_ports {
   lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
