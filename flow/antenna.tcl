@@ -1,7 +1,6 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 set_propagated_clock [all_clocks]
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 # The ratio margin leaves room for the longer wires that detailed routing draws. The
 # repair's diodes and repeaters get their routes in the same incremental session.

@@ -2,7 +2,6 @@ source flow/open.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 proc db_inst {cell} {
   return [[ord::get_db_block] findInst [get_full_name $cell]]

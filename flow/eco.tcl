@@ -1,7 +1,6 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 set_propagated_clock [all_clocks]
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set block [ord::get_db_block]
 
 # Every mode holds test_mode constant, so its nets are timed for slew only while it is

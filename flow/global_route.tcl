@@ -1,7 +1,6 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 set_propagated_clock [all_clocks]
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 # LAYERS
 

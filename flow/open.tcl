@@ -44,6 +44,14 @@ if {[info exists ::env(MODE_SDC)]} {
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 
+# PLACEMENT PADDING
+
+# The tie cell breaks a diffusion rule beside some cells unless it keeps a site free
+# on either side. The cell pairs that break npc.2 side by side are parted as well, at
+# every legalisation.
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+source flow/npc_pairs.tcl
+
 set hook [file join $::env(PNR_HOOKS) $::env(STEP).tcl]
 if {[file exists $hook]} {
   source $hook

@@ -24,9 +24,6 @@ puts "port buffers: [llength $port_buffers]"
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# The tie cell breaks a diffusion rule beside some cells unless it keeps a site free
-# on either side.
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
 
 # SETUP
