@@ -211,14 +211,6 @@ export ECO_ROUNDS = 1
 export ECO_DESIGN_REPAIR = before_timing
 ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR ROUTE_SEED FILL_CELLS TIE_CELL
 
-# Cell pairs that break the implant spacing rule npc.2 where they abut in a row (runs
-# S3 and S5's first attempt on R17) or stand 0.46 um apart across a row boundary (run
-# S4); they are kept a gap apart.
-export SPACING_PAIRS = sky130_fd_sc_hd__o21ai_0:sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__clkbuf_1:sky130_fd_sc_hd__and2_0
-export SPACING_GAP = 0.9
-export SPACING_PASSES = 5
-SPACING_VARS = SPACING_PAIRS SPACING_GAP SPACING_PASSES ROUTE_SEED FILL_CELLS
-
 # PARASITICS
 
 # The kit's extraction rules at maximum, nominal and minimum RC, for the slow, typical
