@@ -44,6 +44,17 @@ $(REPORTS)/exceptions_%.rpt: $(FINAL).def $(SDC_FILES) flow/check_exceptions.tcl
 
 .PHONY: check-exceptions
 
+# CELL SPACING
+
+# The routed stage's check of the cell pairs that break npc.2, on the final layout.
+check-spacing: $(FINAL).def flow/eco_spacing.tcl flow/npc_pairs.tcl
+	@mkdir -p $(REPORTS)
+	STAGE=check STEP=check_spacing STAGE_INPUT=$(FINAL).odb PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/eco_spacing.tcl > $(REPORTS)/spacing.log 2>&1 || { tail -n 30 $(REPORTS)/spacing.log; false; }
+	grep -E '^close pairs' $(REPORTS)/spacing.log
+
+.PHONY: check-spacing
+
 # POWER SOURCES
 
 # The sign-off's feed points must sit on the straps of the final layout.
