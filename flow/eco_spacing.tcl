@@ -99,7 +99,7 @@ foreach pair $found {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 if {[llength $found] > 0} {
-  error "[llength $found] cell pairs break npc.2"
+  error "close pairs break npc.2: [llength $found]"
 }
 
 # The check writes no database of its own on the final layout.
