@@ -125,3 +125,63 @@ The other parts were each run once on a bad copy of their view.
    * - GDS (``flow/check_gds.py``)
      - GDS without 10 of its ``fill_1`` cells
      - ``sky130_fd_sc_hd__fill_1: 45148 in the GDS, 45158 in the DEF``, exit 1
+
+Cell spacing
+------------
+
+Two cells that stand side by side can break the NPC spacing rule npc.2 (0.27 um)
+between them. ``flow/npc_pairs.py`` reads the NPC shapes of every cell the flow may
+place from the kit's layout and lists each pair, orientation and offset at which the
+shapes of two neighbours stand closer than the rule, after merging. It finds 248 pairs
+in a row, 32 of them unmirrored, and none across a row boundary: the shapes nearest a
+boundary are those of conb_1, 0.135 um from its lower edge, so two conb_1 facing
+across a boundary stand exactly 0.27 um apart. Every unmirrored pair has and2_0 or
+conb_1 in it, and one site of padding on both parts them all. The S5 marker is such a
+pair: the buf_1's shape and the and2_0's touch and merge, and leave a notch 0.16 um
+wide next to the cell edge.
+
+``check-spacing`` runs the spacing stage's check on the final database. It was run on
+R22's final layout, on the same layout legalised again with the padding, and on that
+one after ``tests/faults/plant_npc_pair.tcl`` had swapped one and2_0 with the fillers
+beside an o21ai_1 on its left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database
+     - Close pairs
+     - Result
+   * - R22
+     - ``load_slew94549`` (buf_1) and ``_110653_`` (and2_0) at (1994.10, 1600.72), the
+       S5 marker at (1994.18, 1600.85)
+     - ``close pairs break npc.2: 1``, exit 2
+   * - R22, legalised with the padding
+     - none
+     - ``close pairs: 0``, pass
+   * - R22, legalised, with the planted pair
+     - ``_119734_`` (o21ai_1) and ``_119766_`` (and2_0) at (509.68, 1644.24)
+     - ``close pairs break npc.2: 1``, exit 2
+
+On R22's placed database (``9_repair``) the check finds three pairs. A
+``detailed_placement`` with the padding leaves none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - R22 ``9_repair``
+     - Before
+     - With the padding
+   * - close pairs
+     - 3
+     - 0
+   * - cells moved
+     - 0
+     - 99, 66.1 um in all, 6.9 um at most
+   * - placed utilisation
+     - 70.9 %
+     - 70.9 %
+
+The padding holds at most two sites beside each of the 67 and2_0, 168 um² in all.
+The placer keeps a padded cell's neighbours in its own row only, so a pair across a
+row boundary would not be parted by it, and the check is then the only guard. The
+rows hold no mirrored cell, so the 216 mirrored pairs are checked but not padded.
