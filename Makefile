@@ -80,7 +80,7 @@ cell-count: $(REPORTS)/cells_by_unit.txt
 # Each stage reads the database of the one before, runs its script and writes a
 # database and a DEF of its own.
 define stage
-KEY_FILES_$(1) = flow/$(3).tcl flow/open.tcl flow/save.tcl flow/supplies.tcl $(wildcard $(PNR_HOOKS)/$(3).tcl) $(2)
+KEY_FILES_$(1) = flow/$(3).tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(wildcard $(PNR_HOOKS)/$(3).tcl) $(2)
 KEY_VARS_$(1) = $(4) THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(BUILD)/$(1).odb: $(BUILD)/keys/$(1).key
