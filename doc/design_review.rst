@@ -245,6 +245,82 @@ A3, routed run R11).
        proved equal to the RTL with the copies in it.
      - clock report in mode_a and mode_b; ``make equiv``, R11
 
+Core clock root
+---------------
+
+The change of the core root path (plan, "Glitch-free mux" and the insertion budget's
+root row) was reviewed before it was built, by a reviewer with only the requirements,
+the clocking section and the new root design. The reviewer worked the cases with the
+kit's Liberty at ss, tt and ff on a netlist of the old and the new root path, with
+lumped wire, and took differences between the two against the routed figures of R22.
+The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Most of the 37 ps that the high phase loses up to the source root's
+       output is the port driver's own rise and fall asymmetry, which stays.
+       Without the source mux the high phase at the core root gains about
+       0.5 ps, not 37 ps, and the gate's clock wire now hangs on the port's
+       weak driver at about 1.8 ps per fF at ss: a gate 30 um from the pin
+       (5 fF) takes R22's 4.506 ns to about 4.497 ns, below 4.5 ns.
+     - serious
+     - Each branch gate stands right after the first root cell on its port's
+       net, so its clock wire is a few microns long; the plan no longer
+       expects a wider phase; the combine is sized again from the routed
+       phases if they miss.
+     - clock report, root phases at ss, tt and ff, R24
+   * - C2
+     - The phase window has two sides: with a 9.042 ns period a high phase
+       of 4.543 ns leaves a low phase of 4.499 ns.
+     - minor
+     - Both phases are checked against 4.5 ns at every corner (the clock
+       report prints high and low).
+     - clock report, R24
+   * - C3
+     - The root path saving was overstated: the gate's clock pin loads the
+       port (14 ps) and the gate is 29 ps slower on the port's softer edge,
+       so the path comes to about 0.96 to 0.98 ns, not 0.93 ns.
+     - minor
+     - The root budget is 0.98 ns (total 4.27 ns); the routed clock report
+       gives each segment.
+     - clock report segments, R24
+   * - C4
+     - The shift constraints said that every clock gate is held open, which
+       the branch gates no longer are.
+     - minor
+     - Comment reworded.
+     - constraints, shift mode
+   * - C5
+     - With samp_a held high from power-up in test mode, the gate latch is
+       never transparent and holds an unknown state (harmless, since the
+       core root takes scan_clk). When test_mode falls, the gate enable
+       rises at a time unrelated to the port clock and can land in the
+       latch's setup window, and the roots switch at an unrelated time too.
+     - minor
+     - Integration notes: samp_a and samp_b low or running while test_mode
+       is 1, and core_rst_n asserted across the release of test_mode.
+     - integration notes, test mode
+
+Cases that held, worked on the new root path:
+
+- Gate enable against the port clock in mode A: setup slack 7.10 ns and hold slack
+  1.17 ns at ss, 8.25 ns and 0.34 ns at ff, since the branch registers' clock trails the
+  gate's by 0.12 to 0.40 ns. Mode B has more setup and the same hold.
+- Switching: the shortest low gap at the core root is about 17.4 ns from A to B and
+  12.8 ns from B to A at the worst offsets; a reset from B into A leaves at least 12.3 ns.
+- Shift: the enables held low keep both gates' enables constant, and no endpoint is
+  left unconstrained. Without them the gate enable is reported unconstrained.
+- The chains through the branch registers, hold into the branch synchronisers,
+  equivalence in mission mode and the pins that the constraints name are unchanged.
+
 Known weaknesses
 ----------------
 
