@@ -135,10 +135,12 @@ $(FINAL).gds: $(FINAL).def flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS)
 # libraries loaded, so that no view takes another corner's delays.
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+VIEW_MODE_B_LIBS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_mode_b_%.lib)
 VIEW_SDCS = $(MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 VIEW_NETLISTS = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v
 
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_MODE_B_LIBS) \
+  $(VIEW_SDCS)
 
 # The final GDS already holds the fill cells, so the view is a hard link to it.
 $(VIEWS)/$(DESIGN).gds: $(FINAL).gds
@@ -159,10 +161,19 @@ $(MODEL_SDC_DIR)/%: $(SDC_DIR)/%
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(SDC_FILES:$(SDC_DIR)/%=$(MODEL_SDC_DIR)/%)
+MODEL_SDCS = $(SDC_FILES:$(SDC_DIR)/%=$(MODEL_SDC_DIR)/%)
+
+# The mode A models keep the names they were first handed off under.
+$(VIEW_LIBS): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(MODEL_SDCS)
 	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=$* SPEF_FILES=$< MODE_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_mode_a.sdc \
-	  LIBERTY=$@.new PNR_HOOKS=$(PNR_HOOKS) \
+	  LIBERTY=$@.new MODEL_NAME=$(DESIGN)_$* PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_$*.log; false; }
+	mv $@.new $@
+
+$(VIEW_MODE_B_LIBS): $(VIEWS)/$(DESIGN)_mode_b_%.lib: $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(MODEL_SDCS)
+	STAGE=views STEP=views STAGE_INPUT=$(FINAL).odb CORNERS=$* SPEF_FILES=$< MODE_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_mode_b.sdc \
+	  LIBERTY=$@.new MODEL_NAME=$(DESIGN)_mode_b_$* PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_mode_b_$*.log 2>&1 || { tail -n 30 $(BUILD)/logs/views_mode_b_$*.log; false; }
 	mv $@.new $@
 
 # The project's constraints pick the register that a port budget refers to in each

@@ -19,9 +19,10 @@ if {[info exists ::env(NETLIST_VIEW)]} {
 
 # TIMING MODEL
 
-# Only one corner is loaded, so that the model takes no other corner's delays.
+# Only one corner is loaded, so that the model takes no other corner's delays. The mode
+# comes from the constraints read, so each mode has a library of its own.
 if {[info exists ::env(LIBERTY)]} {
-  write_timing_model -library_name $::env(DESIGN)_$::env(CORNERS) -corner $::env(CORNERS) $::env(LIBERTY)
+  write_timing_model -library_name $::env(MODEL_NAME) -corner $::env(CORNERS) $::env(LIBERTY)
 }
 
 # CONSTRAINTS
