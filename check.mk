@@ -94,10 +94,10 @@ STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
 VIEW_SLACK = $(foreach mode,$(MODES),$(foreach corner,slow fast,\
   $(VIEW_CHECK)/project_$(mode)_$(corner).slack $(VIEW_CHECK)/view_$(mode)_$(corner).slack))
 
-check-views: $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/gds.log $(VIEW_SLACK) $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) \
-  $(VIEW_SDCS) $(FINAL).def flow/check_views.py
+check-views: $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/readback_mode_b.log $(VIEW_CHECK)/gds.log $(VIEW_SLACK) \
+  $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEW_MODE_B_LIBS) $(VIEW_SDCS) $(FINAL).def flow/check_views.py
 	@status=0; \
-	grep -E '^(netlist|abstract|model)' $(VIEW_CHECK)/readback.log; \
+	grep -hE '^(netlist|abstract|model)' $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/readback_mode_b.log; \
 	grep -E '^gds' $(VIEW_CHECK)/gds.log; \
 	$(PYTHON) flow/check_views.py abstract $(VIEWS)/$(DESIGN).lef --def $(FINAL).def --macro-lefs $(SRAM_LEFS) \
 	  --macro-layers met1 met2 met3 met4 --grid-layers met4 met5 --keepout $(KEEPOUT_SIZE) \
@@ -105,6 +105,8 @@ check-views: $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/gds.log $(VIEW_SLACK) $(VI
 	  --horizontal-layer $(PIN_LAYER_HORIZONTAL) || status=1; \
 	$(PYTHON) flow/check_views.py models $(VIEW_LIBS) --lef $(VIEWS)/$(DESIGN).lef \
 	  --constraints $(CHECK_SDC_DIR)/$(DESIGN)_mode_a.sdc || status=1; \
+	$(PYTHON) flow/check_views.py models $(VIEW_MODE_B_LIBS) --lef $(VIEWS)/$(DESIGN).lef \
+	  --constraints $(CHECK_SDC_DIR)/$(DESIGN)_mode_b.sdc || status=1; \
 	$(PYTHON) flow/check_views.py constraints $(MODES:%=$(CHECK_SDC_DIR)/$(DESIGN)_%.sdc) || status=1; \
 	for mode in $(MODES); do \
 	  $(PYTHON) flow/check_views.py slack $$mode --limit $(VIEW_SLACK_LIMIT) \
@@ -117,8 +119,17 @@ check-views: $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/gds.log $(VIEW_SLACK) $(VI
 # Warnings of the layout tool that name a view fail the read-back, as errors do.
 $(VIEW_CHECK)/readback.log: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS)/$(DESIGN)_pg.v $(FINAL).def flow/check_views.tcl
 	@mkdir -p $(@D)
-	VIEW_DIR=$(VIEWS) LAYOUT_DEF=$(FINAL).def CORNERS="$(VIEW_CORNERS)" $(PNR_RUN) flow/check_views.tcl > $@.new 2>&1 \
-	  || { tail -n 30 $@.new; false; }
+	VIEW_DIR=$(VIEWS) LAYOUT_DEF=$(FINAL).def CORNERS="$(VIEW_CORNERS)" VIEW_MODEL=$(DESIGN) \
+	  $(PNR_RUN) flow/check_views.tcl > $@.new 2>&1 || { tail -n 30 $@.new; false; }
+	@if grep -E 'WARNING|ERROR' $@.new | grep -F '$(VIEWS)'; then echo "FAIL read-back of $(VIEWS)"; false; fi
+	mv $@.new $@
+
+# The models of the two modes hold the same cell, and the tool warns and mixes them when
+# both are loaded, so mode B's are read back in a session of their own.
+$(VIEW_CHECK)/readback_mode_b.log: $(VIEWS)/$(DESIGN).lef $(VIEW_MODE_B_LIBS) flow/check_views.tcl
+	@mkdir -p $(@D)
+	VIEW_DIR=$(VIEWS) CORNERS="$(VIEW_CORNERS)" VIEW_MODEL=$(DESIGN)_mode_b \
+	  $(PNR_RUN) flow/check_views.tcl > $@.new 2>&1 || { tail -n 30 $@.new; false; }
 	@if grep -E 'WARNING|ERROR' $@.new | grep -F '$(VIEWS)'; then echo "FAIL read-back of $(VIEWS)"; false; fi
 	mv $@.new $@
 

@@ -17,29 +17,32 @@ foreach corner $::env(CORNERS) {
 
 # NETLIST WITH SUPPLIES
 
-# It must hold every cell of the layout, each with its supply pins tied.
-set stream [open $::env(LAYOUT_DEF)]
-set components 0
-while {[gets $stream line] >= 0} {
-  if {[regexp {^COMPONENTS (\d+)} $line - components]} {
-    break
-  }
-}
-close $stream
-read_verilog [file join $::env(VIEW_DIR) $::env(DESIGN)_pg.v]
-link_design $::env(DESIGN)
-set instances [[ord::get_db_block] getInsts]
-set untied 0
-foreach instance $instances {
-  foreach iterm [$instance getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr untied
+# It must hold every cell of the layout, each with its supply pins tied. The netlist is
+# the same for every mode, so only the session given the DEF checks it.
+if {[info exists ::env(LAYOUT_DEF)]} {
+  set stream [open $::env(LAYOUT_DEF)]
+  set components 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^COMPONENTS (\d+)} $line - components]} {
+      break
     }
   }
-}
-puts "netlist with supplies: [llength $instances] instances for $components in the DEF, $untied supply pins untied"
-if {[llength $instances] != $components || $untied} {
-  error "the netlist with supplies does not match the layout"
+  close $stream
+  read_verilog [file join $::env(VIEW_DIR) $::env(DESIGN)_pg.v]
+  link_design $::env(DESIGN)
+  set instances [[ord::get_db_block] getInsts]
+  set untied 0
+  foreach instance $instances {
+    foreach iterm [$instance getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr untied
+      }
+    }
+  }
+  puts "netlist with supplies: [llength $instances] instances for $components in the DEF, $untied supply pins untied"
+  if {[llength $instances] != $components || $untied} {
+    error "the netlist with supplies does not match the layout"
+  }
 }
 
 # ABSTRACT
@@ -62,10 +65,10 @@ puts [format "abstract %s: %.3f x %.3f um, %d signal pins, %d obstruction shapes
 
 # TIMING MODELS
 
-# Every pin of the abstract must be a pin of the model at each corner.
+# Every pin of the abstract must be a pin of the mode's model at each corner.
 set missing 0
 foreach corner $::env(CORNERS) {
-  set library $::env(DESIGN)_$corner
+  set library $::env(VIEW_MODEL)_$corner
   read_liberty -corner $corner [file join $::env(VIEW_DIR) $library.lib]
   if {[get_lib_cells -quiet $library/$::env(DESIGN)] eq ""} {
     error "$library.lib holds no cell $::env(DESIGN)"
@@ -75,11 +78,11 @@ foreach corner $::env(CORNERS) {
     if {[llength [get_lib_pins -quiet $library/$::env(DESIGN)/[string map {[ \\[ ] \\]} $name]]] == 1} {
       incr found
     } else {
-      puts "model $corner lacks pin $name"
+      puts "model $library lacks pin $name"
       incr missing
     }
   }
-  puts "model $corner: cell $library/$::env(DESIGN), $found of [llength $signal_pins] pins of the abstract"
+  puts "model $library: cell $::env(DESIGN), $found of [llength $signal_pins] pins of the abstract"
 }
 if {$missing} {
   error "$missing pins of the abstract are missing from the models"
