@@ -125,3 +125,64 @@ The other parts were each run once on a bad copy of their view.
    * - GDS (``flow/check_gds.py``)
      - GDS without 10 of its ``fill_1`` cells
      - ``sky130_fd_sc_hd__fill_1: 45148 in the GDS, 45158 in the DEF``, exit 1
+
+The mode B models (``sfb_mode_b_slow.lib`` and the other two corners) are checked
+as mode A's are: the layout tool reads them back, and their arcs must match the
+budgets of the written mode B constraints. The first read-back loaded both modes'
+models in one session and failed, because both hold the cell ``sfb``:
+
+.. code-block:: text
+
+   [WARNING STA-9719] .../sfb_mode_b_slow.lib: 1 cell(s) are in an earlier library too,
+   first sfb in .../sfb_slow.lib. Pins and functions come from the first one read,
+   delays from the last.
+   FAIL read-back of .../views
+
+The mode B models are now read back in a session of their own, which leaves out the
+netlist with supplies. We ran the recipes of ``check-views`` by hand on the views of
+R22, with the mode B models written from R22's final layout, because ``make`` in a
+copy of the release build would have rebuilt the layout. The whole check passed,
+and every port slack report was identical to that of R22's own run (largest
+difference 0.320 %, hold at ``ing_data``). The slow mode A model, written again
+with the new recipe, was identical to R22's.
+
+.. code-block:: text
+
+   model sfb_mode_b_slow: cell sfb, 131 of 131 pins of the abstract
+   model sfb_mode_b_typical: cell sfb, 131 of 131 pins of the abstract
+   model sfb_mode_b_fast: cell sfb, 131 of 131 pins of the abstract
+   .../sfb_mode_b_slow.lib: 131 pins; with arcs as budgeted: input 35 to pkt_clk,
+   input 9 to ring_clk, input 1 to samp_b, output 1 to pkt_clk, output 9 to ring_clk,
+   output 34 to samp_b
+   models: pass
+   PASS check-views
+
+Each new part was then run once on bad mode B models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bad input
+     - Result
+   * - timing models against the mode B budgets (``flow/check_views.py models``)
+     - slow mode B Liberty with the ``if_valid`` arc related to ``samp_a`` instead of
+       ``samp_b``
+     - ``FAIL ...: if_valid lacks [('samp_b', 'rising_edge')]``, ``FAIL check-views``,
+       exit 1
+   * - timing models against the mode B budgets (``flow/check_views.py models``)
+     - mode A's three models copied in place of mode B's
+     - 35 failures at each corner, ``frame_strobe`` and the 34 IF outputs (``FAIL ...:
+       if_valid lacks [('samp_b', 'rising_edge')]``), exit 1
+   * - read-back of the mode B models (``flow/check_views.tcl``)
+     - the same copies of mode A's models
+     - ``sfb_mode_b_slow.lib holds no cell sfb`` (its library is ``sfb_slow``), exit 1
+   * - read-back of the mode B models (``flow/check_views.tcl``)
+     - fast mode B Liberty with the pin ``frame_strobe`` renamed
+     - ``model sfb_mode_b_fast lacks pin frame_strobe``, exit 1
+
+The model writer puts each arc in two timing groups, a late one and an early one
+with an ``sdf_cond``, and the arc check passes when either names the clock. With only
+the late group of ``if_valid`` moved to ``samp_a`` the check still passed, so the
+bad input above moves both groups. A model that lost one group of an arc would pass,
+in mode A as in mode B.
