@@ -106,18 +106,19 @@ $(eval $(call stage,14_detail_route,$(BUILD)/13_antenna.odb,detail_route,$(DETAI
 $(eval $(call stage,15_fill,$(BUILD)/14_detail_route.odb,fill,$(FILL_VARS)))
 $(eval $(call stage,16_eco,$(BUILD)/15_fill.odb $(SDC_FILES),eco,$(ECO_VARS)))
 $(eval $(call stage,17_eco_shift,$(BUILD)/16_eco.odb $(SDC_FILES) flow/eco.tcl,eco_shift,$(ECO_VARS)))
-$(eval $(call stage,18_spacing,$(BUILD)/17_eco_shift.odb,eco_spacing,$(SPACING_VARS)))
+$(eval $(call stage,18_eco_slew,$(BUILD)/17_eco_shift.odb $(SDC_FILES),eco_slew,$(ECO_SLEW_VARS)))
+$(eval $(call stage,19_spacing,$(BUILD)/18_eco_slew.odb,eco_spacing,$(SPACING_VARS)))
 
 # FINAL LAYOUT
 
 # The routed database is written as the hand-off DEF, database and netlist before any
 # extraction reads it.
-KEY_FILES_final = flow/final.tcl flow/open.tcl $(BUILD)/18_spacing.odb
+KEY_FILES_final = flow/final.tcl flow/open.tcl $(BUILD)/19_spacing.odb
 KEY_VARS_final = DESIGN
 
 $(FINAL).def: $(BUILD)/keys/final.key
 	@mkdir -p $(@D) $(BUILD)/logs
-	STAGE=final STEP=final STAGE_INPUT=$(BUILD)/18_spacing.odb FINAL=$(FINAL) PNR_HOOKS=$(PNR_HOOKS) \
+	STAGE=final STEP=final STAGE_INPUT=$(BUILD)/19_spacing.odb FINAL=$(FINAL) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -n 30 $(BUILD)/logs/final.log; false; }
 
 # The database comes with the DEF.

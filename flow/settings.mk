@@ -211,6 +211,15 @@ export ECO_ROUNDS = 1
 export ECO_DESIGN_REPAIR = before_timing
 ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR ROUTE_SEED FILL_CELLS TIE_CELL
 
+# The last ECO judges slew and load by the extraction of all three corners and mends
+# each net over a limit by sizing its driver or buffering halfway along its route.
+# R22 took three rounds.
+export ECO_SLEW_CORNERS = slow typical fast
+export ECO_SLEW_ROUNDS = 4
+export ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
+export ECO_SLEW_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
+ECO_SLEW_VARS = ECO_SLEW_CORNERS ECO_SLEW_ROUNDS ECO_SLEW_BUFFER ECO_SLEW_CLOCK_BUFFER DONT_USE ROUTE_SEED FILL_CELLS
+
 # Cell pairs that break the implant spacing rule npc.2 where they abut in a row (runs
 # S3 and S5's first attempt on R17) or stand 0.46 um apart across a row boundary (run
 # S4); they are kept a gap apart.
