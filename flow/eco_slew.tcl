@@ -10,6 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 # the functional modes, since the free scan paths meet neither setup nor hold.
 unset_case_analysis [get_ports test_mode]
 
+# Stage limit, under the specification's 0.5 ns
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+
 proc slacks {} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   set result [list [worst_slack -max] [worst_slack -min]]

@@ -216,9 +216,12 @@ ECO_VARS = ECO_HOLD_MARGIN ECO_ROUNDS ECO_DESIGN_REPAIR ROUTE_SEED FILL_CELLS TI
 # R22 took three rounds.
 export ECO_SLEW_CORNERS = slow typical fast
 export ECO_SLEW_ROUNDS = 4
+# Slew limit of the stage, 0.5 ns less 6 %, by which sign-off's extraction read the
+# worst net of R22 above the flow's (1.859 against 1.744 ns at ss).
+export ECO_SLEW_LIMIT = 0.47
 export ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_SLEW_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
-ECO_SLEW_VARS = ECO_SLEW_CORNERS ECO_SLEW_ROUNDS ECO_SLEW_BUFFER ECO_SLEW_CLOCK_BUFFER DONT_USE ROUTE_SEED FILL_CELLS
+ECO_SLEW_VARS = ECO_SLEW_CORNERS ECO_SLEW_ROUNDS ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SLEW_CLOCK_BUFFER DONT_USE ROUTE_SEED FILL_CELLS
 
 # Cell pairs that break the implant spacing rule npc.2 where they abut in a row (runs
 # S3 and S5's first attempt on R17) or stand 0.46 um apart across a row boundary (run
