@@ -56,6 +56,28 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+  # Hold buffers are set beside their sinks before they are legalised. Left beside the
+  # driver, a small hold buffer drives the whole wire (hold108160 in R22, a buf_1 on
+  # 220 um of met3, 0.79 ns of slew at ss).
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend sinks [$load getInst]
+          }
+        }
+      }
+    }
+    if {[llength $sinks] == 1} {
+      $inst setLocation {*}[[lindex $sinks 0] getLocation]
+    }
+  }
+
   # Only the new and resized cells may move; the rest stay where they were routed.
   set locked {}
   foreach inst [$block getInsts] {
