@@ -1,8 +1,8 @@
-R24: slew ECO on the extracted layout of R22
+E1: slew ECO on the extracted layout of R22
 ============================================
 
 Sign-off S5 failed the electrical check of R22 on 5 pins over the 0.5 ns slew limit
-at ss. R24 runs the new stage ``18_eco_slew`` on a copy of R22's ``18_spacing``
+at ss. E1 runs the new stage ``18_eco_slew`` on a copy of R22's ``18_spacing``
 database and the shift ECO with hold buffers beside their sinks on a copy of R22's
 ``16_eco``. Slews and slack are from the flow's extraction at ss, tt and ff unless
 stated otherwise.
@@ -103,7 +103,7 @@ in both rounds.
    * - Corner
      - S5 sign-off, R22
      - Flow, R22
-     - Flow, R24
+     - Flow, E1
    * - ss 100C 1.60 V
      - 5, 1.859
      - 4, 1.744
@@ -122,9 +122,9 @@ in both rounds.
 
    * - Mode
      - Setup R22
-     - Setup R24
+     - Setup E1
      - Hold R22
-     - Hold R24
+     - Hold E1
    * - A
      - +0.296
      - +0.296
@@ -148,7 +148,7 @@ still fail after 0 rounds" (16 checks over 0.47 ns over the three corners).
 Not checked
 -----------
 
-* Sign-off's extraction of R24: the stage's margin rests on R22's worst net.
+* Sign-off's extraction of E1: the stage's margin rests on R22's worst net.
 * A whole build with the three changes together: the shift ECO with the new hold
   placement and the slew stage were run on R22's databases one at a time, and the
   spacing stage, now ``19_spacing``, did not run after ``18_eco_slew``.
