@@ -47,7 +47,19 @@ foreach clock [get_clocks {pkt_clk ring_clk}] {
 
 # The root cells are those on the way from the clock ports to the roots: source test
 # muxes, the glitch-free mux and the core test mux.
-set on_root_path [names [get_fanin -to $root_pins -only_cells -trace_arcs all]]
+# The sample roots clock only the branch registers, through their own buffers, since
+# the branch gates take the ports ahead of them; their cells stand in the row too.
+set sample_roots {}
+foreach clock [get_clocks {samp_a samp_b}] {
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex [all_registers -clock $clock -clock_pins] 0]] \
+    -filter "direction == output"]
+  while {[get_property [get_property $driver instance] is_buffer]} {
+    set buffer_input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+    set driver [get_pins -of_objects [get_nets -of_objects $buffer_input] -filter "direction == output"]
+  }
+  lappend sample_roots $driver
+}
+set on_root_path [names [get_fanin -to [concat $root_pins $sample_roots] -only_cells -trace_arcs all]]
 set root_cells {}
 foreach cell [get_fanout -from $source_ports -only_cells -trace_arcs all] {
   if {[get_full_name $cell] ne "" && [dict exists $on_root_path [get_full_name $cell]]} {
