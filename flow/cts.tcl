@@ -50,9 +50,14 @@ foreach clock [get_clocks {pkt_clk ring_clk}] {
 # The sample roots clock only the branch registers, through their own buffers, since
 # the branch gates take the ports ahead of them; their cells stand in the row too.
 set sample_roots {}
+set core_cells [names [all_registers -clock core]]
 foreach clock [get_clocks {samp_a samp_b}] {
-  set driver [get_pins -of_objects [get_nets -of_objects [lindex [all_registers -clock $clock -clock_pins] 0]] \
-    -filter "direction == output"]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![dict exists $core_cells [get_full_name [get_property $pin instance]]]} {
+      break
+    }
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   while {[get_property [get_property $driver instance] is_buffer]} {
     set buffer_input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
     set driver [get_pins -of_objects [get_nets -of_objects $buffer_input] -filter "direction == output"]

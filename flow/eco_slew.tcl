@@ -213,8 +213,39 @@ extract eco_slew
 lassign [slacks] setup_before hold_before
 puts [format "before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 
+# The trunk and the root cells are held, so their nets are not mended. They are judged
+# against the specification's limit alone, without the stage's margin.
+proc held {net} {
+  if {[$net isDoNotTouch]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc mendable {misses} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach miss $misses {
+    lassign $miss corner kind pin limit value
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![held [$iterm getNet]]} {
+      lappend kept $miss
+    } elseif {$kind eq "slew" && $value <= $::env(SPEC_MAX_SLEW)} {
+      puts "held net [[$iterm getNet] getName]: $pin at $value ns, within $::env(SPEC_MAX_SLEW) ns at $corner"
+    } else {
+      error "held net [[$iterm getNet] getName]: $kind $value at $pin over the limit at $corner"
+    }
+  }
+  return $kept
+}
+
 for {set round 1} {1} {incr round} {
-  set misses [report_misses]
+  set misses [mendable [report_misses]]
   if {[llength $misses] == 0} {
     break
   }

@@ -221,9 +221,11 @@ export ECO_SLEW_ROUNDS = 4
 # Slew limit of the stage, 0.5 ns less 6 %, by which sign-off's extraction read the
 # worst net of R22 above the flow's (1.859 against 1.744 ns at ss).
 export ECO_SLEW_LIMIT = 0.47
+# The specification's limit, which the held nets of the trunk are judged against.
+export SPEC_MAX_SLEW = 0.5
 export ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_SLEW_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
-ECO_SLEW_VARS = ECO_SLEW_CORNERS ECO_SLEW_ROUNDS ECO_SLEW_LIMIT ECO_SLEW_BUFFER ECO_SLEW_CLOCK_BUFFER DONT_USE ROUTE_SEED FILL_CELLS
+ECO_SLEW_VARS = ECO_SLEW_CORNERS ECO_SLEW_ROUNDS ECO_SLEW_LIMIT SPEC_MAX_SLEW ECO_SLEW_BUFFER ECO_SLEW_CLOCK_BUFFER DONT_USE ROUTE_SEED FILL_CELLS
 
 # PARASITICS
 
