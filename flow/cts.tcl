@@ -390,6 +390,86 @@ dict for {net pins} $bare {
   puts "clock net $net: buffer for [llength $pins] registers"
 }
 
+# CLUSTER BALANCE
+
+# The trees below the gate copies and balance buffers come out unequal, and the
+# SRAM leaves add a stage (R25: core sinks from 3.81 to 4.47 ns at ss). Each cluster
+# whose latest register is earlier than the latest core register by more than the
+# tolerance gets a clock delay cell behind its gate or buffer, the largest whose
+# nominal delay fits, in up to two passes.
+proc cluster_root {pin} {
+  set root ""
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set net_name [get_full_name $net]
+    if {[dict exists $::cluster_of $net_name]} {
+      return [dict get $::cluster_of $net_name]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_property $driver instance]
+    if {[get_property $cell is_clock_gate] || [string match clock_balance_* [get_full_name $cell]]} {
+      set root [get_full_name $driver]
+      break
+    }
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      break
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  dict set ::cluster_of $net_name $root
+  return $root
+}
+
+set core_clock_pins [all_registers -clock core -clock_pins]
+set delay_cells $::env(CTS_CLUSTER_DELAYS)
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::cluster_of [dict create]
+  set latest_of [dict create]
+  set latest 0.0
+  set earliest 1e9
+  foreach clock_pin $core_clock_pins {
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set root [cluster_root $clock_pin]
+    if {$root ne "" && (![dict exists $latest_of $root] || [dict get $latest_of $root] < $arrival)} {
+      dict set latest_of $root $arrival
+    }
+  }
+  puts [format "cluster balance pass %d: core sinks %.3f to %.3f ns, %d clusters" $pass $earliest $latest [dict size $latest_of]]
+  set delayed 0
+  dict for {root arrival} $latest_of {
+    set short [expr {$latest - $arrival - $::env(CTS_CLUSTER_TOLERANCE)}]
+    set chosen ""
+    foreach {cell delay} $delay_cells {
+      if {$delay <= $short} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $root]] -filter "direction == input"]
+    insert_buffer -buffer_cell $chosen -load_pins $loads -buffer_name clock_cluster_delay \
+      -net_name clock_cluster_delay
+    incr delayed
+  }
+  puts "cluster balance pass $pass: $delayed delay cells"
+  if {$delayed == 0} {
+    break
+  }
+}
+unset_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement
 source flow/supplies.tcl

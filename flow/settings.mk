@@ -154,13 +154,19 @@ export CTS_SECOND_GATE_LEAD = 0.25
 export CTS_TAP_DELAYS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4 \
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+# Clock delay cells behind the gates and balance buffers of early clusters, each with its
+# nominal delay at ss in ns, largest first, and how far a cluster's latest register may
+# stay before the latest core register.
+export CTS_CLUSTER_DELAYS = sky130_fd_sc_hd__clkdlybuf4s18_2 0.6 sky130_fd_sc_hd__clkbuf_4 0.4 \
+  sky130_fd_sc_hd__clkbuf_8 0.3 sky130_fd_sc_hd__clkbuf_16 0.2
+export CTS_CLUSTER_TOLERANCE = 0.15
 export CTS_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export CTS_SMALL_BALANCE_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
 # The builder's cells behind the gates: inverters, which take about half a buffer's
 # delay at the same drive.
 export CTS_TREE_CELLS = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER CTS_BRANCH_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO \
-  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_EARLY_FEED_CELL CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
+  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_EARLY_FEED_CELL CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_CLUSTER_DELAYS CTS_CLUSTER_TOLERANCE CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
 
 # The specification's targets: skew and insertion in ns for each clock, and the
 # narrowest pulse at the core root.
