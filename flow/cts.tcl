@@ -394,7 +394,7 @@ dict for {net pins} $bare {
 
 # The trees below the gate copies and balance buffers come out unequal, and the
 # SRAM leaves add a stage (R25: core sinks from 3.81 to 4.47 ns at ss). Each cluster
-# whose latest register is earlier than the latest core register by more than the
+# whose latest register or SRAM clock pin is earlier than the latest core sink by more than the
 # tolerance gets a clock delay cell behind its gate or buffer, the largest whose
 # nominal delay fits, in up to two passes.
 proc cluster_root {pin} {
@@ -427,6 +427,9 @@ proc cluster_root {pin} {
 }
 
 set core_clock_pins [all_registers -clock core -clock_pins]
+foreach sram [get_cells -filter "is_memory"] {
+  lappend core_clock_pins {*}[get_pins -of_objects $sram -filter "direction == input && is_clock"]
+}
 set delay_cells $::env(CTS_CLUSTER_DELAYS)
 for {set pass 1} {$pass <= 2} {incr pass} {
   set_propagated_clock [all_clocks]

@@ -141,7 +141,9 @@ export CTS_EARLY_BRANCHES = 4
 # first segment, so a smaller inverter keeps the clkinv_4's load and slew down, where
 # that segment is no longer than a trunk segment.
 export CTS_EARLY_FEED_CELL = sky130_fd_sc_hd__clkinv_8
-export CTS_TAP_SPLITS = north 3 middle 3 bands 1 upper 2 lower 3
+# Taps per region. With three in the middle column one tap drove 20 loads at 0.48 ns of
+# slew at ss (R26), too close to the limit, so the column has four.
+export CTS_TAP_SPLITS = north 3 middle 4 bands 1 upper 2 lower 3
 export CTS_COPY_SINKS = 200
 export CTS_COPY_MIN = 40
 # How far a tap may lie from the latest one before it is delayed, and how far ahead
