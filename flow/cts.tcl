@@ -350,6 +350,16 @@ foreach cell $root_cells {
     }
   }
 }
+# The branch gates on the port nets come off them too: the builder takes a gate's
+# clock pin for a sink and put two inverters ahead of it on the port (R27, 0.14 ns).
+foreach port $source_ports {
+  set port_net [get_nets -of_objects $port]
+  foreach load [get_pins -quiet -of_objects $port_net -filter "direction == input"] {
+    if {[get_property [get_property $load instance] is_clock_gate]} {
+      lappend detached [list [get_full_name $load] [get_full_name $port_net]]
+    }
+  }
+}
 foreach entry $detached {
   [$block findITerm [lindex $entry 0]] disconnect
 }
@@ -389,6 +399,62 @@ dict for {net pins} $bare {
     -buffer_name clock_branch -net_name clock_branch
   puts "clock net $net: buffer for [llength $pins] registers"
 }
+
+# SRAM LEAVES LIFTED
+
+# An SRAM leaf buffer is a stage below the builder's leaves, so the SRAM's clock pins
+# and capture flops arrive a buffer's delay after the other registers (R27: 0.15 to
+# 0.2 ns). Each leaf buffer moves up two inverters of its tree, which keeps its
+# polarity, and the inverters left without loads go.
+set lifted 0
+foreach buffer [get_cells -quiet sram_clock*] {
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  set first [get_property [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] instance]
+  if {![get_property $first is_inverter]} {
+    continue
+  }
+  set first_input [get_pins -of_objects $first -filter "direction == input"]
+  set second [get_property [get_pins -of_objects [get_nets -of_objects $first_input] -filter "direction == output"] instance]
+  if {![get_property $second is_inverter]} {
+    continue
+  }
+  set upper_net [get_nets -of_objects [get_pins -of_objects $second -filter "direction == input"]]
+  set term [$block findITerm [get_full_name $input]]
+  $term disconnect
+  $term connect [$block findNet [get_full_name $upper_net]]
+  incr lifted
+}
+set removed 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net "NULL"
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "sram leaves lifted: $lifted, tree inverters removed: $removed"
 
 # CLUSTER BALANCE
 

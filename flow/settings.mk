@@ -161,7 +161,7 @@ export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 # stay before the latest core register.
 export CTS_CLUSTER_DELAYS = sky130_fd_sc_hd__clkdlybuf4s18_2 0.6 sky130_fd_sc_hd__clkbuf_4 0.4 \
   sky130_fd_sc_hd__clkbuf_8 0.3 sky130_fd_sc_hd__clkbuf_16 0.2
-export CTS_CLUSTER_TOLERANCE = 0.15
+export CTS_CLUSTER_TOLERANCE = 0.2
 export CTS_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export CTS_SMALL_BALANCE_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
 # The builder's cells behind the gates: inverters, which take about half a buffer's
