@@ -360,8 +360,14 @@ foreach port $source_ports {
     }
   }
 }
+set held_roots {}
 foreach entry $detached {
-  [$block findITerm [lindex $entry 0]] disconnect
+  set term [$block findITerm [lindex $entry 0]]
+  if {[[$term getInst] isDoNotTouch]} {
+    [$term getInst] setDoNotTouch 0
+    lappend held_roots [$term getInst]
+  }
+  $term disconnect
 }
 
 # The layout tool's hook may add options of its own.
@@ -376,6 +382,9 @@ clock_tree_synthesis {*}$::clock_tree_options
 foreach entry $detached {
   lassign $entry pin net
   [$block findITerm $pin] connect [$block findNet $net]
+}
+foreach inst $held_roots {
+  $inst setDoNotTouch 1
 }
 
 # SMALL CLOCK NETS
