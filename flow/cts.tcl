@@ -409,66 +409,12 @@ dict for {net pins} $bare {
   puts "clock net $net: buffer for [llength $pins] registers"
 }
 
-# SRAM LEAVES LIFTED
-
-# An SRAM leaf buffer is a stage below the builder's leaves, so the SRAM's clock pins
-# and capture flops arrive a buffer's delay after the other registers (R27: 0.15 to
-# 0.2 ns). Each leaf buffer moves up two inverters of its tree, which keeps its
-# polarity, and the inverters left without loads go.
-set lifted 0
-foreach buffer [get_cells -quiet sram_clock*] {
-  set input [get_pins -of_objects $buffer -filter "direction == input"]
-  set first [get_property [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] instance]
-  if {![get_property $first is_inverter]} {
-    continue
-  }
-  set first_input [get_pins -of_objects $first -filter "direction == input"]
-  set second [get_property [get_pins -of_objects [get_nets -of_objects $first_input] -filter "direction == output"] instance]
-  if {![get_property $second is_inverter]} {
-    continue
-  }
-  set upper_net [get_nets -of_objects [get_pins -of_objects $second -filter "direction == input"]]
-  set term [$block findITerm [get_full_name $input]]
-  $term disconnect
-  $term connect [$block findNet [get_full_name $upper_net]]
-  incr lifted
-}
-set removed 0
-for {set found 1} {$found} {} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set net "NULL"
-    foreach term [$inst getITerms] {
-      if {[$term isOutputSignal]} {
-        set net [$term getNet]
-      }
-    }
-    if {$net eq "NULL"} {
-      continue
-    }
-    set loads 0
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      set found 1
-    }
-  }
-}
-puts "sram leaves lifted: $lifted, tree inverters removed: $removed"
-
 # CLUSTER BALANCE
 
 # The trees below the gate copies and balance buffers come out unequal, and the
-# SRAM leaves add a stage (R25: core sinks from 3.81 to 4.47 ns at ss). Each cluster
+# SRAM leaves add a stage (R25: core sinks from 3.81 to 4.47 ns at ss). Delay cells
+# at the taps, chosen by the tap drivers' arrivals, made the deep SRAM leaves of an
+# early tap the latest sinks (R26, R27), so the balance is done here alone. Each cluster
 # whose latest register or SRAM clock pin is earlier than the latest core sink by more than the
 # tolerance gets a clock delay cell behind its gate or buffer, the largest whose
 # nominal delay fits, in up to two passes.

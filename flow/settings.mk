@@ -150,11 +150,9 @@ export CTS_COPY_MIN = 40
 # the branch for the second gates (the bins') is held.
 export CTS_TAP_TOLERANCE = 0.08
 export CTS_SECOND_GATE_LEAD = 0.25
-# Clock delay cells for early taps, from the slowest (about 1.2, 0.6, 0.4, 0.3 and 0.2 ns
-# at ss with a tap driver as load). Without the last, an early branch 0.18 ns short of
-# its target found no cell that fit and clocked its bins first (run R22).
-export CTS_TAP_DELAYS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_4 \
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Clock delay cells for early taps: none, since the clusters below the taps are balanced
+# after the builder, by their registers' arrivals.
+export CTS_TAP_DELAYS =
 export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 # Clock delay cells behind the gates and balance buffers of early clusters, each with its
 # nominal delay at ss in ns, largest first, and how far a cluster's latest register may
