@@ -273,17 +273,19 @@ The cases that held are listed after the table.
        (5 fF) takes R22's 4.506 ns to about 4.497 ns, below 4.5 ns.
      - serious
      - Each branch gate stands right after the first root cell on its port's
-       net, so its clock wire is a few microns long; the plan no longer
-       expects a wider phase; the combine is sized again from the routed
-       phases if they miss.
-     - clock report, root phases at ss, tt and ff, R24
+       net, so its clock wire is a few microns long, and comes off the port
+       while the tree builder runs; the plan no longer expects a wider
+       phase; the combine's inverters are inv_1, chosen from the phases at
+       ss, tt and ff on the placed tree.
+     - clock report, root phases at ss, tt and ff (R25 missed by 4 ps at ss with
+       inv_2, R26 to R28 met with inv_1)
    * - C2
      - The phase window has two sides: with a 9.042 ns period a high phase
        of 4.543 ns leaves a low phase of 4.499 ns.
      - minor
      - Both phases are checked against 4.5 ns at every corner (the clock
        report prints high and low).
-     - clock report, R24
+     - clock report, high and low phase at every corner, R28
    * - C3
      - The root path saving was overstated: the gate's clock pin loads the
        port (14 ps) and the gate is 29 ps slower on the port's softer edge,
@@ -291,7 +293,7 @@ The cases that held are listed after the table.
      - minor
      - The root budget is 0.98 ns (total 4.27 ns); the routed clock report
        gives each segment.
-     - clock report segments, R24
+     - clock report segments, R28 (root path 1.09 ns at ss)
    * - C4
      - The shift constraints said that every clock gate is held open, which
        the branch gates no longer are.
