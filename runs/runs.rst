@@ -296,6 +296,60 @@ flow's own reports are the source until the sign-off row.
      - none
      - 0 router violations
      - not recorded
+   * - E1
+     - ``c22333f``, slew ECO stage on copies of R22's databases
+     - slew stage and shift ECO only (runs/slew_eco.rst)
+     - +0.296 / +0.610 / +1.901, unchanged
+     - 0
+     - +0.125 / +0.125 / +0.175, unchanged
+     - none
+     - 0 router violations
+     - not recorded
+   * - R24
+     - ``3da04aa``, branch gates on the ports, npc.2 padding
+     - routed, stopped at the hand-off views
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+     - spacing stage ran as the old mover
+     - not recorded
+   * - R25
+     - ``5ecf316``, sample roots in the root row, slew stage
+     - GDS and hand-off views
+     - +0.178 / +1.931 / +0.741
+     - 0
+     - +0.118 / +0.117 / +0.046 (ff)
+     - none
+     - 0 router violations, 0 close pairs
+     - not recorded
+   * - R26
+     - ``1b518e9``, combine inv_1, cluster balance
+     - GDS and hand-off views
+     - +0.236 / +1.989 / +1.313
+     - 0
+     - +0.119 / +0.119 / +0.119 (ff)
+     - none
+     - 0 router violations, 0 close pairs
+     - not recorded
+   * - R27
+     - ``36507cb``, four middle taps
+     - GDS and hand-off views
+     - +0.248 / +1.881 / +1.096
+     - 0
+     - +0.118 / +0.118 / +0.118 (ff)
+     - none
+     - 0 router violations, 0 close pairs
+     - not recorded
+   * - R28
+     - ``17d11da``, no tap delay cells, gates off the port nets for the builder
+     - GDS and hand-off views
+     - +0.226 / +1.979 / +1.202
+     - 0
+     - +0.120 / +0.120 / +0.120 (ff)
+     - none
+     - 0 router violations, 0 close pairs
+     - see S6
    * - S5
      - ``9bb7674`` layout of R22
      - whole sign-off, recorded
