@@ -312,7 +312,7 @@ flow's own reports are the source until the sign-off row.
      - not recorded
      - not recorded
      - none
-     - spacing stage ran as the old mover
+     - 0 close pairs
      - not recorded
    * - R25
      - ``5ecf316``, sample roots in the root row, slew stage
