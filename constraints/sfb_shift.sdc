@@ -15,6 +15,11 @@ set_case_analysis 1 [get_ports test_mode]
 # while the core root takes scan_clk, and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# The sample clock ports are held low in test mode. The mux's branch gates take them
+# ahead of the test muxes, so the timer would otherwise see a live arc from each port
+# through its gate, up to the core root's NAND that test mode closes.
+set_case_analysis 0 [get_ports {samp_a samp_b}]
+
 # DERATES
 
 set_timing_derate -early -cell_delay 0.95
