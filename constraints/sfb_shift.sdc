@@ -11,14 +11,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # takes each domain's reset straight from its port.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift: every data-path clock gate is held open, the mux's branch gates are held closed
-# while the core root takes scan_clk, and every scan flop takes its scan input.
+# Shift: every clock gate is held open and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-
-# The sample clock ports are held low in test mode. The mux's branch gates take them
-# ahead of the test muxes, so the timer would otherwise see a live arc from each port
-# through its gate, up to the core root's NAND that test mode closes.
-set_case_analysis 0 [get_ports {samp_a samp_b}]
 
 # DERATES
 

@@ -8,9 +8,9 @@ module sfb_clock_combine (
   logic a_clk_n;
   logic b_clk_n;
 
-  // Plain inverters rather than clock inverters, and the smallest: behind the gate, which
-  // takes the port's soft edge, they keep both phases at the core root within 4.500 to
-  // 4.542 ns at ss, tt and ff in mode A.
+  // Plain inverters rather than clock inverters, and the smallest: behind the gate's
+  // slower rising edge they keep both phases at the core root within 4.500 to 4.542 ns
+  // at ss, tt and ff in mode A.
   sky130_fd_sc_hd__inv_1 u_a_inv (
     .A (a_clk),
     .Y (a_clk_n)

@@ -1,8 +1,6 @@
 // Glitch-free mux between the two sample clock roots.
 module sfb_clock_mux (
-  input  logic a_source,   // port clocks, for the gates
-  input  logic b_source,
-  input  logic a_clk,      // source roots, for the branch registers
+  input  logic a_clk,
   input  logic b_clk,
   input  logic test_mode,
   input  logic rst_n,
@@ -17,8 +15,6 @@ module sfb_clock_mux (
   logic a_rst_n;
   logic b_rst_n;
   logic a_want;
-  logic a_gate_en;
-  logic b_gate_en;
   logic a_gclk;
   logic b_gclk;
 
@@ -78,23 +74,17 @@ module sfb_clock_mux (
 
   // GATES AND COMBINE
 
-  // The gates take the sources from the ports, ahead of the source roots' test muxes, so
-  // that the core path passes only the core root's. The ports are idle in test mode,
-  // where the core root takes scan_clk, so the gates are held closed there and their
-  // latches see no enable change without a clock.
-  assign a_gate_en = a_on && !test_mode;
-  assign b_gate_en = b_on && !test_mode;
-
+  // No test enable: in test mode the core root takes scan_clk past this mux.
   sfb_clock_gate u_a_gate (
-    .clk     (a_source),
-    .en      (a_gate_en),
+    .clk     (a_clk),
+    .en      (a_on),
     .test_en (1'b0),
     .gclk    (a_gclk)
   );
 
   sfb_clock_gate u_b_gate (
-    .clk     (b_source),
-    .en      (b_gate_en),
+    .clk     (b_clk),
+    .en      (b_on),
     .test_en (1'b0),
     .gclk    (b_gclk)
   );

@@ -58,8 +58,6 @@ module sfb_clocking (
   // CORE ROOT
 
   sfb_clock_mux u_mux (
-    .a_source  (samp_a),
-    .b_source  (samp_b),
     .a_clk     (a_root),
     .b_clk     (b_root),
     .test_mode (test_mode),
