@@ -311,6 +311,12 @@ The cases that held are listed after the table.
        is 1, and core_rst_n asserted across the release of test_mode.
      - integration notes, test mode
 
+The new root path was built in runs R24 to R29 and then dropped (plan, "Glitch-free
+mux"): sign-off's electrical check does not allow a port that meets logic without a
+buffer, and a clock buffer at each port made the path slower than the one it
+replaced. The rows above stay as found; C1's fix (the inv_1 combine) is kept on the
+restored root path.
+
 Cases that held, worked on the new root path:
 
 - Gate enable against the port clock in mode A: setup slack 7.10 ns and hold slack

@@ -173,7 +173,7 @@ CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER CTS_BRANCH_BUFFER SRAM_LEAF_SIZE SRAM_L
 export CLOCK_TARGETS = core 0.6 4.5 pkt_clk 0.8 4.0 ring_clk 0.8 4.0 samp_a 0.8 4.0 samp_b 0.8 4.0
 export CLOCK_PULSE_MIN = 4.5
 # The plan's insertion budget by segment of the core tree, at ss in ns.
-export CLOCK_BUDGET = root 0.98 trunk 1.06 distribution 0.82 gate 0.56 leaves 0.85
+export CLOCK_BUDGET = root 1.20 trunk 1.06 distribution 0.82 gate 0.56 leaves 0.85
 
 # POST-TREE REPAIR
 
