@@ -1,4 +1,4 @@
-A5, R24 to R28: the core root path and the cluster balance
+A5, R24 to R30: the core root path and the cluster balance
 ===========================================================
 
 R22 missed the core clock targets at ss: the latest sink at 4.57 ns (mode A) against
@@ -62,11 +62,29 @@ Runs
      - 3.80 to 4.37 / 3.78 to 4.36
      - 0.58
      - 4.511 / 4.518 / 4.519
-     - all clock targets met
+     - all clock targets met; sign-off (run on R28's flow) failed electrical:
+       samp_a and samp_b meet logic with no buffer between
+   * - R29
+     - a clkbuf_8 at each sample port
+     - stopped at the tree stage
+     - stopped
+     - not measured
+     - root path 1.35 ns at the tree stage (placement estimate), 0.17 ns over
+       the restored root path's 1.17 ns
 
 A fourth attempt was made on R28's tree and dropped before routing: lifting each SRAM
 leaf buffer two inverters up its tree hung up to ten leaf buffers on one gate copy,
 whose output then took 1.2 ns, and the latest sink at the tree stage moved to 4.82 ns.
+
+Outcome
+-------
+
+A5 is dropped. The core path passes one test mux only if the port drives the
+branch gate directly, and then the port meets two cells, the gate and its source
+root, without a buffer, which the sign-off's electrical check fails (item
+``port_buffers`` on R28's flow). A clock buffer at the port (R29) costs more than
+the source mux saved. The release layout R30 keeps the root path of R22 with the
+combine's inverters at inv_1, and the tree of R28.
 
 Root path
 ---------
