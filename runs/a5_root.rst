@@ -62,7 +62,7 @@ Runs
      - 3.80 to 4.37 / 3.78 to 4.36
      - 0.58
      - 4.511 / 4.518 / 4.519
-     - all clock targets met; sign-off (run on R28's flow) failed electrical:
+     - all clock targets met; sign-off run S6a on this flow failed electrical:
        samp_a and samp_b meet logic with no buffer between
    * - R29
      - a clkbuf_8 at each sample port
@@ -82,7 +82,7 @@ Outcome
 A5 is dropped. The core path passes one test mux only if the port drives the
 branch gate directly, and then the port meets two cells, the gate and its source
 root, without a buffer, which the sign-off's electrical check fails (item
-``port_buffers`` on R28's flow). A clock buffer at the port (R29) costs more than
+``port_buffers`` in run S6a). A clock buffer at the port (R29) costs more than
 the source mux saved. The release layout R30 keeps the root path of R22 with the
 combine's inverters at inv_1, and the tree of R28.
 

@@ -350,6 +350,25 @@ flow's own reports are the source until the sign-off row.
      - none
      - 0 router violations, 0 close pairs
      - see S6
+   * - S6a
+     - ``2a4a479`` (R28's flow, sample ports held in shift), clean checkout
+     - whole sign-off, stopped before DRC, LVS and rtl ended
+     - passed (slack check)
+     - 0
+     - passed (slack check)
+     - none
+     - electrical failed (samp_a and samp_b meet logic without a buffer); the
+       other 24 checks that ended passed
+     - not recorded
+   * - R29
+     - A5 with a clkbuf_8 at each sample port (not kept)
+     - tree stage
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
    * - S5
      - ``9bb7674`` layout of R22
      - whole sign-off, recorded
