@@ -296,6 +296,15 @@ flow's own reports are the source until the sign-off row.
      - none
      - 0 router violations
      - not recorded
+   * - S5
+     - ``9bb7674`` layout of R22
+     - whole sign-off, recorded
+     - +0.349 / +0.540 / +1.945
+     - 0
+     - +0.120 / +0.120 / +0.157 (ff)
+     - none
+     - 1 npc.2 marker; lvs and routing pass; electrical failed (5 pins)
+     - 1.384 placed, 131,969 instances
    * - E1
      - ``c22333f``, slew ECO stage on copies of R22's databases
      - slew stage and shift ECO only (runs/slew_eco.rst)
@@ -369,12 +378,3 @@ flow's own reports are the source until the sign-off row.
      - not routed
      - not routed
      - not recorded
-   * - S5
-     - ``9bb7674`` layout of R22
-     - whole sign-off, recorded
-     - +0.349 / +0.540 / +1.945
-     - 0
-     - +0.120 / +0.120 / +0.157 (ff)
-     - none
-     - 1 npc.2 marker; lvs and routing pass; electrical failed (5 pins)
-     - 1.384 placed, 131,969 instances
