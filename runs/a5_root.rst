@@ -167,7 +167,8 @@ Latest sink by segment
      - 4.465
 
 The latest sinks lie on different taps: in R22 a far tap with a delay cell, in R30 a
-WOLA control register on the north tap with its cluster's delay cell, and in R28 an
+WOLA control register of a far lower tap behind six levels of the builder's tree, with
+no delay cell, and in R28 an
 SRAM read clock of the upper east tap, near the root, whose cluster
 took two delay cells after the builder (a clkbuf_4 and a clkbuf_16, 0.58 ns in all),
 which count in its leaves. The second overshot by about 0.1 ns, and the sum stays
