@@ -78,14 +78,12 @@ models are run-time copies with their per-access messages turned off.
 Results
 -------
 
-The netlist run is on the release layout (run R22, commit ``9bb7674``), the
-netlist ``build/final/sfb.v`` of that build (sha256 ``b0f776cc80d91972``), with
-the testbench at commit ``f65e009``; the RTL run at commit ``e2d818a`` (the RTL
-is unchanged since ``d7ec2c4``).
+The netlist run is on the release layout (run R30, commit ``d3f216b``), the
+netlist ``build/final/sfb.v`` of that build (sha256 ``53d756a0d2c99c52``), with
+the testbench and the RTL run at the same commit.
 Both runs pass all 32 cases. The netlist run printed exactly the RTL run's
-table, so one table serves for both. The same table came from the layout of
-R10 at commit ``e84779d`` (netlist sha256 ``248a9b77ba0b015b``), before the
-clock trunk.
+table, so one table serves for both. The same table came from the layouts of
+R10 (commit ``e84779d``, before the clock trunk) and R22 (commit ``9bb7674``).
 
 .. csv-table:: Switching cases (times in ns)
    :header: Case, Switch, Offset, Shortest high, Shortest low, Longest low, Resume strobe, Cycles after strobe, Samples compared, Differ, RTL, Netlist
@@ -152,7 +150,7 @@ come from static timing of the routed design, below.
 Root phases on the routed design
 --------------------------------
 
-The clock report of the same layout (R22, extracted parasitics) gives the
+The clock report of the same layout (R30, extracted parasitics) gives the
 delay of each source edge to the core root. The high phase is the half period
 plus the fall delay less the rise delay.
 
@@ -173,55 +171,55 @@ waveform, which is 50 %. This is an assumption of every figure below.
    * - A
      - ss
      - 1.196
-     - 1.176
-     - 4.502
-     - 4.540
+     - 1.182
+     - 4.508
+     - 4.534
      - pass
    * - A
      - tt
+     - 0.633
      - 0.631
-     - 0.622
-     - 4.511
-     - 4.531
+     - 4.519
+     - 4.523
      - pass
    * - A
      - ff
-     - 0.418
-     - 0.413
-     - 4.515
-     - 4.527
+     - 0.419
+     - 0.419
+     - 4.522
+     - 4.520
      - pass
    * - B
      - ss
-     - 1.230
-     - 1.209
-     - 5.405
-     - 5.445
+     - 1.226
+     - 1.215
+     - 5.415
+     - 5.435
      - pass
    * - B
      - tt
-     - 0.653
-     - 0.640
-     - 5.413
-     - 5.437
+     - 0.649
+     - 0.647
+     - 5.422
+     - 5.428
      - pass
    * - B
      - ff
-     - 0.431
-     - 0.423
-     - 5.417
-     - 5.433
+     - 0.429
+     - 0.429
+     - 5.424
+     - 5.426
      - pass
 
-The narrowest phase is the mode A high phase at ss, 2 ps above the limit
-(7 ps on the stock tree of R10). A ``samp_a`` duty cycle below 49.98 % would
-take it under 4.5 ns, so the limit holds only for a source within about
-0.02 % of 50 %. The trunk's first stage beside the core root is a clkinv_8
+The narrowest phase is the mode A high phase at ss, 8 ps above the limit
+(2 ps in R22, 7 ps on the stock tree of R10), since the combine's inverters
+are inv_1. A ``samp_a`` duty cycle below about 49.91 % would take it under
+4.5 ns, so the limit holds only for a source within about 0.09 % of 50 %. The trunk's first stage beside the core root is a clkinv_8
 for this reason: with a clkinv_16 the high phase was 4.500 ns.
 
 The latch-based gates pass whole source pulses, so the hand-over adds no
 short high phase. Its low phase runs from the last fall through one branch
-to the first rise through the other. At ss the rise of the new branch is
+to the first rise through the other. At ss in R22 the rise of the new branch is
 0.054 ns later than the fall of the old one from A to B, and 0.020 ns later
 from B to A, so the shortest hand-over low phase of the routed design at ss
 is at least the 12.97 ns simulated.
