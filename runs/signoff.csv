@@ -3,17 +3,17 @@ sfb,bench_cycles,13147
 sfb,bench_if_samples_per_kcycle,1000
 sfb,bench_output_end_ns,112121
 sfb,bench_output_start_ns,98232
-sfb,cell_area_um2,1.38424e+06
+sfb,cell_area_um2,1.38879e+06
 sfb,core_area_um2,6.06632e+06
 sfb,die_area_um2,6.17311e+06
 sfb,die_aspect_ratio,1.30014
-sfb,excepted_endpoints,18359
+sfb,excepted_endpoints,18331
 sfb,exceptions,38
-sfb,hold_slack_ns,0.11994
+sfb,hold_slack_ns,0.122678
 sfb,max_delays_ns,9
 sfb,period_ns,9.042
-sfb,power_mw,163.554
-sfb,setup_slack_ns,0.349479
+sfb,power_mw,164.553
+sfb,setup_slack_ns,0.397582
 sfb,synth_cells,82879
-sfb,timed_endpoints,152778
-sfb,wire_length_um,6.66772e+06
+sfb,timed_endpoints,152748
+sfb,wire_length_um,6.55809e+06
