@@ -378,3 +378,21 @@ flow's own reports are the source until the sign-off row.
      - not routed
      - not routed
      - not recorded
+   * - R30
+     - ``d3f216b``, clean checkout, ``THREADS=8`` (release layout)
+     - GDS and hand-off views
+     - +0.398 / +0.746 / +1.056 (S6)
+     - 0
+     - +0.123 / +0.123 / +0.150 (S6, ff)
+     - none
+     - 0 router violations, 0 close pairs
+     - 1.389 placed, 134,307 instances
+   * - S6
+     - ``d3f216b`` layout of R30
+     - whole sign-off, recorded
+     - +0.398 / +0.746 / +1.056
+     - 0
+     - +0.123 / +0.123 / +0.150 (ff)
+     - none
+     - SIGNOFF PASS, 30 checks; DRC, LVS, electrical, antenna and routing pass
+     - 1.389 placed, 134,307 instances
