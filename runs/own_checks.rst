@@ -194,7 +194,8 @@ The faults of the clock switch and the hand-off views above, and a pair of cells
 breaks the implant spacing rule, are now listed in the sign-off configuration. Its
 ``faults`` check plants each one in a copy of the project and its build, and the fault
 must make a passing check fail. The three that need no layout were each caught in a
-run with ``--only faults`` (3 of 3 items, 51 s).
+run with ``--only faults`` (3 of 3 items, 51 s), and again in the whole run S6;
+the release run S6r planted all five and each was caught (5 of 5 items).
 
 .. list-table::
    :header-rows: 1

@@ -396,3 +396,12 @@ flow's own reports are the source until the sign-off row.
      - none
      - SIGNOFF PASS, 30 checks; DRC, LVS, electrical, antenna and routing pass
      - 1.389 placed, 134,307 instances
+   * - S6r
+     - ``61575fc``, the build of S6, ``--release``
+     - release bars
+     - as S6 (record 20 of 20 within 2 %)
+     - 0
+     - as S6
+     - none
+     - SIGNOFF PASS, 31 checks; faults 5 of 5
+     - as S6

@@ -101,8 +101,17 @@ synthesized and the routed netlist, scan shift through 16 chains, the four-state
 check, the switching bench on the routed netlist (32 cases, the RTL's table), and
 ``check-views`` with the mode B models, all passed.
 
-Not run in S6
--------------
+Release run
+-----------
 
-- The two faults marked for release runs (the view budget and the planted cell
-  pair) are planted only by ``--release``; see the release run below.
+S6r is ``signoff run signoff/sfb.toml --release`` on the same build, at commit
+``61575fc`` (``d3f216b`` with S6's figures in ``runs/signoff.csv``). It took 46
+minutes and ended::
+
+    PASS  faults       5 of 5 items passed, 91 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sfb: 31 passed; not applicable: frozen, rebuilt, levels
+
+Besides the three faults of every run it planted the two release faults, the raised
+view budget (caught by ``make check-views``) and the abutting cell pair (caught by
+``make check-spacing``), and it compared the run's main figures with S6's.
