@@ -7,6 +7,16 @@ interface. It is configured over a byte-serial register ring. This note
 gives what is seen at the ports and registers, fully enough to verify the
 block from outside.
 
+Revisions
+---------
+
+Revision 0 is the block of release 1.1. Revision 1 adds the transmit
+inhibit: the register ``TX_CTRL``, bit 4 of ``STATUS`` and the revision in
+``ID``. It is made as an engineering change on the layout of release 1.1
+(plan, Revision 1), so ports, pins, outline and timing budgets are those of
+revision 0. Where this note gives a figure or behaviour without a revision,
+it holds for both.
+
 Ports
 -----
 
@@ -275,6 +285,42 @@ and it appears ``START_LATENCY`` core cycles after the cycle in which
 ``frame_strobe`` is registered (the value stands in the plan, in the
 latency section).
 
+Transmit inhibit
+----------------
+
+Revision 1. While ``INHIBIT`` (``TX_CTRL[0]``) is applied, ``if_i`` and
+``if_q`` are 0 in every sample, and ``if_valid`` and ``if_frame`` keep their
+timing. Everything behind the output runs as before: symbols are fetched and
+consumed, resampler loops, rotator phases and frame alignment go on, and
+the counters count as before. When the inhibit is cleared the output goes
+on with the samples that the data path computes at that time, without a
+restart. The output figures (throughput and the latency from the history
+read to the IF output) are those of revision 0.
+
+A set or a clear is applied at the next sample 0, so a frame is either
+blanked whole or not at all:
+
+- A write of ``TX_CTRL`` takes effect in the register in the core cycle
+  after the one in which the core executes it.
+- A frame is blanked when ``INHIBIT`` is 1 in the core cycle before its
+  sample 0 appears at the ports (the cycle before ``if_frame`` is high).
+  A write executed two or more cycles before that sample 0 therefore applies
+  to that frame; one executed in the cycle before it, or in its own cycle,
+  applies from the next frame's sample 0.
+- A set and a clear in consecutive frames blank exactly the frames whose
+  sample 0 follows the set and precedes the clear.
+- While the data path does not run (waiting for a strobe, or in a clock
+  switch) the register still takes writes; the value in the register at
+  the first sample 0 after the data path starts or resumes decides that
+  frame.
+- A core reset clears ``TX_CTRL`` and the blanking at once; the output starts
+  again unblanked, as after any core reset.
+
+``STATUS[4]`` is 1 from the first blanked sample 0 until the first sample 0
+that is not blanked, and keeps its value while the data path waits; a core
+reset clears it. A read of ``TX_CTRL`` returns ``INHIBIT`` in bit 0 and 0
+elsewhere; other bits ignore writes.
+
 Frame strobe
 ------------
 
@@ -351,7 +397,8 @@ Registers
      - ``ID``
      - RO
      - ``0x5FB0_00xx``
-     - ``[3:0]`` overlap factor, ``[31:4]`` ``0x5FB0000``
+     - ``[3:0]`` overlap factor, ``[7:4]`` revision (0 or 1), ``[31:8]``
+       ``0x5FB000``; revision 1 at overlap 6 reads ``0x5FB0_0016``
    * - ``0x01``
      - ``CLK_SEL``
      - RW
@@ -363,7 +410,8 @@ Registers
      - RO
      - ``0x8``
      - ``[0]`` source in use, ``[1]`` running, ``[2]`` switch in progress,
-       ``[3]`` waiting for a strobe
+       ``[3]`` waiting for a strobe, ``[4]`` output blanked (revision 1;
+       reads 0 in revision 0)
    * - ``0x03``
      - ``LOOP``
      - RW
@@ -371,6 +419,12 @@ Registers
      - ``[5:0]`` ``FILL_TARGET`` (words), ``[11:8]`` ``KP``, ``[15:12]``
        ``KI``, ``[19:16]`` ``KF``, ``[23:20]`` ``KT``, ``[24]``
        ``FILL_EN``, ``[25]`` ``TS_EN``
+   * - ``0x04``
+     - ``TX_CTRL``
+     - RW
+     - 0
+     - ``[0]`` ``INHIBIT``; revision 1 only (an unmapped address in
+       revision 0); reset by ``core_rst_n``
    * - ``0x08``
      - ``CNT_FULL``
      - RW
