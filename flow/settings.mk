@@ -2,7 +2,8 @@
 
 export DESIGN = sfb
 export OVERLAP ?= 6
-export THREADS ?= 4
+# The release is built at 8 threads, and every stage key holds the count.
+export THREADS ?= 8
 
 # KIT
 
