@@ -35,3 +35,44 @@ $(ECO_NETLIST): $(BUILD)/keys/eco_synth.key
 eco-synth: $(ECO_NETLIST)
 
 .PHONY: eco-sources eco-synth
+
+# EDIT
+
+# The edit is derived from the routed netlist of the release and the patched synthesis,
+# and made on the release's final database.
+ECO_EDITS = $(ECO_DIR)/edits.tcl
+ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
+
+$(ECO_EDITS): $(FINAL).def $(ECO_NETLIST) flow/eco_derive.py
+	@mkdir -p $(ECO_REPORTS)
+	$(PYTHON) flow/eco_derive.py $(FINAL).v $(ECO_NETLIST) --lef $(CELL_LEF) $(SRAM_LEFS) --liberty $(LIB_SLOW) \
+	  --edits $@.new --report $(ECO_REPORTS)/derive.rpt
+	mv $@.new $@
+
+KEY_FILES_eco1 = flow/eco1.tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(FINAL).def $(ECO_EDITS) \
+  $(SDC_FILES)
+KEY_VARS_eco1 = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS
+
+$(ECO_DIR)/1_edit.odb: $(BUILD)/keys/eco1.key
+	@mkdir -p $(ECO_REPORTS) $(BUILD)/logs
+	STAGE=eco1 STEP=eco1 STAGE_INPUT=$(FINAL).odb STAGE_OUTPUT=$(ECO_DIR)/1_edit ECO_EDITS=$(ECO_EDITS) \
+	  REPORTS=$(ECO_REPORTS) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/eco1.tcl > $(BUILD)/logs/eco1.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco1.log; false; }
+
+$(ECO_FINAL).def: $(ECO_DIR)/1_edit.odb flow/final.tcl
+	@mkdir -p $(@D)
+	STAGE=final STEP=final STAGE_INPUT=$(ECO_DIR)/1_edit.odb FINAL=$(ECO_FINAL) PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/final.tcl > $(BUILD)/logs/eco1_final.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco1_final.log; false; }
+
+$(ECO_FINAL).odb $(ECO_FINAL).v: $(ECO_FINAL).def ;
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds_merge.py $(CELL_GDS) $(SRAM_GDS)
+	$(GDS_RUN) -rd layout_def=$(ECO_FINAL).def -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd tech=$(GDS_TECH) -rd out=$@.new -r flow/gds_merge.py \
+	  > $(BUILD)/logs/eco1_gds.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco1_gds.log; false; }
+	mv $@.new $@
+
+eco-derive: $(ECO_EDITS)
+eco-layout: $(ECO_FINAL).def $(ECO_FINAL).gds
+
+.PHONY: eco-derive eco-layout

@@ -1,0 +1,347 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(ECO_EDITS)
+global_route -start_incremental
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set insts [dict create]
+foreach inst [$block getInsts] {
+  dict set insts [plain [$inst getName]] $inst
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  dict set nets [plain [$net getName]] $net
+}
+
+proc find_inst {name} {
+  if {![dict exists $::insts $name]} {
+    error "no instance $name in the start database"
+  }
+  return [dict get $::insts $name]
+}
+
+proc find_net {name} {
+  if {![dict exists $::nets $name]} {
+    error "no net $name in the start database"
+  }
+  return [dict get $::nets $name]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+
+# NEW CELLS AND NETS
+
+set start_count [llength [$block getInsts]]
+set new_insts {}
+foreach cell $eco_cells {
+  lassign $cell name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  if {[dict exists $insts $name]} {
+    error "$name is already in the start database"
+  }
+  set inst [odb::dbInst_create $block $master [escaped $name]]
+  dict set insts $name $inst
+  lappend new_insts $inst
+}
+
+proc eco_net {name} {
+  if {![dict exists $::nets $name]} {
+    dict set ::nets $name [odb::dbNet_create $::block [escaped $name]]
+    lappend ::new_nets $name
+  }
+  return [dict get $::nets $name]
+}
+set new_nets {}
+
+# Joins to release nets are made after placement, to the nearest copy of the signal.
+set release_pins {}
+foreach connection $eco_connections {
+  lassign $connection inst_name pin kind net_name
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin on $inst_name"
+  }
+  if {$kind eq "new"} {
+    $iterm connect [eco_net $net_name]
+  } else {
+    lappend release_pins [list $iterm $net_name]
+  }
+}
+
+set moved_pins {}
+foreach move $eco_moves {
+  lassign $move inst_name pin kind net_name
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  if {$kind eq "new"} {
+    $iterm connect [eco_net $net_name]
+  } else {
+    $iterm connect [find_net $net_name]
+  }
+  lappend moved_pins [list $inst_name $pin [plain [$old_net getName]] $net_name]
+}
+
+# START PLACES
+
+# Each new cell starts at the mean place of the cells it joins, found by a few rounds of
+# averaging, since new cells also join one another.
+set anchors [dict create]
+foreach entry $release_pins {
+  lassign $entry iterm net_name
+  set location [driver_location [find_net $net_name]]
+  if {$location ne {}} {
+    dict lappend anchors [[$iterm getInst] getName] $location
+  }
+}
+set core [$block getCoreArea]
+set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set places [dict create]
+foreach inst $new_insts {
+  dict set places [$inst getName] $centre
+}
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_insts {
+    set points [expr {[dict exists $anchors [$inst getName]] ? [dict get $anchors [$inst getName]] : {}}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $places [$other_inst getName]]} {
+          lappend points [dict get $places [$other_inst getName]]
+        } elseif {[$other_inst isPlaced]} {
+          lappend points [$other_inst getLocation]
+        }
+      }
+    }
+    if {[llength $points] > 0} {
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      dict set places [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+  }
+}
+
+# RELEASE SIGNALS
+
+# A signal that the release buffers into several nets is taken from the copy whose driver
+# is nearest the new cell.
+set reused 0
+foreach entry $release_pins {
+  lassign $entry iterm net_name
+  lassign [dict get $places [[$iterm getInst] getName]] x y
+  set best [find_net $net_name]
+  set best_distance inf
+  set choices [list $net_name]
+  if {[dict exists $eco_equivalents $net_name]} {
+    lappend choices {*}[dict get $eco_equivalents $net_name]
+  }
+  foreach choice $choices {
+    set net [find_net $choice]
+    set location [driver_location $net]
+    if {$location eq {}} {
+      continue
+    }
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  incr reused
+}
+
+# NEW REGISTERS: CLOCK AND SCAN
+
+# A new register takes the clock net of the nearest release register on its own clock
+# net in the patched synthesis, and follows it in its scan chain.
+set scan_report {}
+foreach entry $eco_registers {
+  lassign $entry name peers
+  set inst [find_inst $name]
+  lassign [dict get $places [$inst getName]] x y
+  set best {}
+  set best_distance inf
+  foreach peer_name $peers {
+    set peer [find_inst $peer_name]
+    if {[$peer findITerm Q] eq "NULL" || [$peer findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set q_net [[$peer findITerm Q] getNet]
+    if {$q_net eq "NULL"} {
+      continue
+    }
+    set next {}
+    foreach load [$q_net getITerms] {
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        set next $load
+      }
+    }
+    if {$next eq {}} {
+      continue
+    }
+    lassign [$peer getLocation] peer_x peer_y
+    set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $peer $next]
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "$name: no register on its clock with a scan successor"
+  }
+  lassign $best peer next
+  foreach {pin peer_pin} {CLK CLK SCE SCE SCD Q} {
+    set net [[$peer findITerm $peer_pin] getNet]
+    if {$net eq "NULL"} {
+      error "$name: [plain [$peer getName]]/$peer_pin is not connected"
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net eq "NULL"} {
+    error "$name: its output is not connected"
+  }
+  $next disconnect
+  $next connect $q_net
+  lappend scan_report [list $name [plain [$peer getName]] [plain [[$next getInst] getName]]]
+  dict set places [$inst getName] [$peer getLocation]
+}
+
+# ROOM
+
+# The fill comes out for the legaliser and goes back after routing. Fill cells are no
+# logic, so the frozen placement takes them as exceptions.
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    incr removed_fill
+  }
+}
+remove_fillers
+
+# PLACEMENT
+
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+source flow/supplies.tcl
+
+# ROUTING
+
+set touched [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [plain [$net getName]] $net
+    }
+  }
+}
+foreach move $moved_pins {
+  dict set touched [lindex $move 2] [find_net [lindex $move 2]]
+}
+foreach entry $scan_report {
+  set next_inst [find_inst [lindex $entry 2]]
+  foreach iterm [$next_inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      dict set touched [plain [[$iterm getNet] getName]] [$iterm getNet]
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS)/eco1_drc.rpt -or_seed $::env(ROUTE_SEED)
+filler_placement $::env(FILL_CELLS)
+check_placement
+source flow/supplies.tcl
+drt::check_drc -output_file $::env(REPORTS)/eco1_drc.rpt
+set violations [regexp -all {violation type} [read [open $::env(REPORTS)/eco1_drc.rpt]]]
+puts "router violations: $violations"
+if {$violations > 0} {
+  error "the router left $violations violations: see $::env(REPORTS)/eco1_drc.rpt"
+}
+set antennas [check_antennas -report_file $::env(REPORTS)/eco1_antenna.rpt]
+puts "antenna violations $antennas"
+
+# REPORT
+
+set report [open $::env(REPORTS)/eco1_edit.rpt w]
+puts $report "cells added [llength $new_insts]"
+puts $report "nets added [llength $new_nets]"
+puts $report "pins moved [llength $moved_pins]"
+puts $report "release signals joined $reused"
+puts $report "fill cells removed and placed again $removed_fill"
+puts $report "nets rerouted [dict size $touched]"
+foreach entry $scan_report {
+  puts $report [format "scan %s after %s, before %s" {*}$entry]
+}
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  puts $report [format "placed %-40s %-30s %9.3f %9.3f" [plain [$inst getName]] [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+close $report
+
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  puts [format "%s: setup %.3f ns, hold %.3f ns" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+source flow/save.tcl
