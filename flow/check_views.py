@@ -209,29 +209,50 @@ def check_abstract(args):
 
 def read_liberty(path):
     pins = {}
-    pin = None
-    related = None
+    pin = group = None
+    depth = 0
     for line in open(path):
         match = re.match(r"\s*(pin|bus)\(\"?([^\")]+)\"?\)", line)
         if match:
             pin = {"kind": match.group(1), "direction": None, "arcs": set()}
             pins[match.group(2)] = pin
-            continue
+        elif re.match(r"\s*timing\s*\(", line) and pin is not None:
+            group = {"level": depth, "related_pin": None, "timing_type": None, "sdf_cond": None}
+        elif group is not None and depth == group["level"] + 1:
+            match = re.match(r"\s*(related_pin|timing_type|sdf_cond)\s*:\s*\"?([^\";]+)", line)
+            if match:
+                group[match.group(1)] = match.group(2).strip()
         match = re.match(r"\s*direction\s*:\s*(\w+)", line)
         if match and pin is not None:
             pin["direction"] = match.group(1)
-        match = re.match(r"\s*related_pin\s*:\s*\"([^\"]+)\"", line)
-        if match:
-            related = match.group(1)
-        match = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
-        if match and pin is not None:
-            pin["arcs"].add((related, match.group(1)))
+        depth += line.count("{") - line.count("}")
+
+        # The model writer gives an output arc twice, the early group with an sdf_cond and the
+        # late one without, and a budget's -min bound is timed on the first, -max on the second.
+        if group is not None and depth <= group["level"]:
+            kind = group["timing_type"] or ""
+            if kind.startswith("setup"):
+                bound = "max"
+            elif kind.startswith("hold"):
+                bound = "min"
+            else:
+                bound = "min" if group["sdf_cond"] else "max"
+            pin["arcs"].add((group["related_pin"], kind, bound))
+            group = None
     return {name: pin for name, pin in pins.items() if pin["kind"] == "pin"}
+
+
+# The edge of a budget's groups is that of its reference register, read from the instance
+# name, which keeps the generic flop it was mapped from (a $_DFF_N_ is clocked on the falling
+# edge). A -clock_fall budget names the edge outside the block and leaves the groups alone.
+def clock_edge(reference):
+    polarities = re.findall(r"\$_[A-Z]*DFF[A-Z]*_([PN])", reference or "")
+    return "falling" if polarities and polarities[-1] == "N" else "rising"
 
 
 def read_budgets(path):
     sources = {}
-    budgets = {}
+    budgets = defaultdict(set)
     text = re.sub(r"\\\n", " ", open(path).read())
     for line in text.splitlines():
         match = re.match(r"create_clock -name (\S+) .*\[get_ports \{([^}]+)\}\]", line)
@@ -242,12 +263,23 @@ def read_budgets(path):
             sources[match.group(1)] = ("master", match.group(2))
         match = re.match(r"set_(input|output)_delay .*-clock \[get_clocks \{([^}]+)\}\].*\[get_ports \{([^}]+)\}\]$", line)
         if match:
-            budgets[match.group(3)] = (match.group(1), match.group(2))
+            reference = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", line)
+            edge = clock_edge(reference and reference.group(1))
+            bounds = [bound for bound in ("max", "min") if f" -{bound} " in line] or ["max", "min"]
+            for bound in bounds:
+                budgets[match.group(3)].add((match.group(1), match.group(2), edge, bound))
     for clock, source in list(sources.items()):
         while isinstance(source, tuple):
             source = sources[source[1]]
         sources[clock] = source
-    return {port: (direction, sources[clock]) for port, (direction, clock) in budgets.items()}
+    return {port: {(direction, sources[clock], edge, bound) for direction, clock, edge, bound in entries}
+            for port, entries in budgets.items()}
+
+
+def wanted_arc(direction, clock, edge, bound):
+    if direction == "output":
+        return (clock, f"{edge}_edge", bound)
+    return (clock, f"{'setup' if bound == 'max' else 'hold'}_{edge}", bound)
 
 
 def check_models(args):
@@ -260,16 +292,19 @@ def check_models(args):
         if set(pins) != signal:
             failures.append(f"{path}: pins differ from the abstract: {sorted(set(pins) ^ signal)[:10]}")
         counts = defaultdict(int)
-        for port, (direction, clock) in sorted(budgets.items()):
+        groups = 0
+        for port, entries in sorted(budgets.items()):
             arcs = pins.get(port, {"arcs": set()})["arcs"]
-            wanted = [(clock, "setup_rising"), (clock, "hold_rising")] if direction == "input" else [(clock, "rising_edge")]
+            wanted = sorted({wanted_arc(*entry) for entry in entries})
             missing = [arc for arc in wanted if arc not in arcs]
             if missing:
                 failures.append(f"{path}: {port} lacks {missing}")
             else:
-                counts[(direction, clock)] += 1
+                groups += len(wanted)
+                for direction, clock in sorted({entry[:2] for entry in entries}):
+                    counts[(direction, clock)] += 1
         summary = ", ".join(f"{direction} {count} to {clock}" for (direction, clock), count in sorted(counts.items()))
-        print(f"{path}: {len(pins)} pins; with arcs as budgeted: {summary}")
+        print(f"{path}: {len(pins)} pins; with the {groups} timing groups of their budgets: {summary}")
     if not budgets:
         failures.append(f"{args.constraints} holds no port budgets")
     return failures
