@@ -181,11 +181,68 @@ Each new part was then run once on bad mode B models.
      - fast mode B Liberty with the pin ``frame_strobe`` renamed
      - ``model sfb_mode_b_fast lacks pin frame_strobe``, exit 1
 
-The model writer puts each arc in two timing groups, a late one and an early one
-with an ``sdf_cond``, and the arc check passes when either names the clock. With only
-the late group of ``if_valid`` moved to ``samp_a`` the check still passed, so the
-bad input above moves both groups. A model that lost one group of an arc would pass,
-in mode A as in mode B.
+The model writer puts each output arc in two timing groups, a late one and an early
+one with an ``sdf_cond``, and the arc check passed when either named the clock. With
+only the late group of ``if_valid`` moved to ``samp_a`` the check still passed, so the
+bad input above moves both groups. The check also took ``related_pin`` from the last
+such line it had read, so a group without one was given the clock of the group
+before it.
+
+The check now asks for the group that each budget is timed on:
+
+- a setup group for the ``-max`` delay of an input, and a hold group for its ``-min``
+  delay
+- the late edge group for the ``-max`` delay of an output, and the early one for its
+  ``-min`` delay
+
+The edge of the group (``setup_rising`` or ``setup_falling``, ``rising_edge`` or
+``falling_edge``) is that of the budget's reference register, and ``related_pin`` is
+read inside each group. The models of the release views pass in both modes at all
+three corners, with two groups for each of the 89 budgeted ports:
+
+.. code-block:: text
+
+   .../sfb_slow.lib: 131 pins; with the 178 timing groups of their budgets: input 35 to
+   pkt_clk, input 9 to ring_clk, input 1 to samp_a, output 1 to pkt_clk, output 9 to
+   ring_clk, output 34 to samp_a
+   models: pass
+   .../sfb_mode_b_fast.lib: 131 pins; with the 178 timing groups of their budgets: input
+   35 to pkt_clk, input 9 to ring_clk, input 1 to samp_b, output 1 to pkt_clk, output 9
+   to ring_clk, output 34 to samp_b
+   models: pass
+
+We then removed one group at a time from copies of ``sfb_slow.lib`` and ran both
+versions of the check against the written mode A constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Removed from the slow model
+     - New check
+     - Previous check
+   * - hold group of ``frame_strobe``
+     - ``FAIL ...: frame_strobe lacks [('samp_a', 'hold_rising', 'min')]``, exit 1
+     - fail
+   * - setup group of ``ing_data[0]``
+     - ``FAIL ...: ing_data[0] lacks [('pkt_clk', 'setup_rising', 'max')]``, exit 1
+     - fail
+   * - early edge group of ``if_valid``
+     - ``FAIL ...: if_valid lacks [('samp_a', 'rising_edge', 'min')]``, exit 1
+     - pass
+   * - late edge group of ``if_valid``
+     - ``FAIL ...: if_valid lacks [('samp_a', 'rising_edge', 'max')]``, exit 1
+     - pass
+   * - ``related_pin`` of the setup group of ``frame_strobe``
+     - ``FAIL ...: frame_strobe lacks [('samp_a', 'setup_rising', 'max')]``, exit 1
+     - pass
+
+Two more runs tested the reading of the constraints. With the ``-min`` delay of
+``frame_strobe`` taken out of a copy of the constraints, the model without its hold
+group passes with 177 groups. With the reference register of ``frame_strobe`` renamed
+to a ``$_DFF_N_``, the release model fails for lack of ``hold_falling`` and
+``setup_falling``. No budget in either mode refers to a falling-edge register, so the
+falling groups were seen only in that renamed copy. These runs were made by hand with
+the recipe's command on the release views, not through ``make check-views``.
 
 Faults planted by sign-off
 --------------------------
