@@ -329,6 +329,105 @@ Cases that held, worked on the new root path:
 - The chains through the branch registers, hold into the branch synchronisers,
   equivalence in mission mode and the pins that the constraints name are unchanged.
 
+Revision 1
+----------
+
+Revision 1 (the transmit inhibit, interface note "Transmit inhibit" and plan
+"Revision 1") was reviewed before the engineering change was built, against the
+RTL patch and the timing of release 1.1 (sign-off timing at ss and ff in all three
+modes, and the final layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The final database of release 1.1 is filled: it holds 182,494 fill
+       cells (fill_1 to fill_8) besides the taps, on every site that no
+       logic takes. Step 3 of the method legalises the new cells with every
+       start cell locked, so the three registers and their gates find no
+       free site. Removing fill to make room removes start cells, which the
+       frozen placement check reports.
+     - serious
+     - Remove the fill cells in a small window around each new cell's start
+       place before legalisation, fill again in step 4, and list the fill
+       cells in the frozen table's exceptions with that reason.
+     - ECO run record (to be built); sign-off ``frozen`` placement
+   * - E2
+     - A new register takes the clock net of "the nearest register on the
+       same clock". ``tx_inhibit`` joins pins in the register file (about
+       x = 1.0 mm) and at the IF output registers (x = 2.69 mm), so it
+       starts among data-path registers, which are on the core clock too
+       but behind a copy of a data-path gate. On such a net a write of
+       ``TX_CTRL`` while waiting for a strobe or during a clock switch is
+       lost, because ``write_ok`` lasts one cycle and the gate is closed.
+       ``hit_tx_q`` fails the same way.
+     - serious
+     - Take the clock net of the nearest register behind the same gate, or
+       the ungated tree for these three (the net of
+       ``u_regfile.hit_loop_q`` for the register file's two and of
+       ``u_wola.if_i`` for ``blank_q``), and start each new register beside
+       that register.
+     - top-level inhibit run with writes while waiting and in a switch (to
+       be built); ``make equiv`` on the ECO netlist
+   * - E3
+     - The cycle in which the core executes a write is internal. The ring
+       request reaches the core through a two-flop synchroniser from the
+       unrelated ring_clk, so a testbench written from the interface note
+       cannot place a write 2, 1 or 0 cycles before sample 0, nor check
+       which frame it applies to.
+     - minor
+     - The interface note gives the window, counted from the last byte of
+       the request frame, in which the write is executed, and says that a
+       write within two cycles of sample 0 blanks either that frame or the
+       next, always whole. The exact boundary is tested on the register
+       file and WOLA signals.
+     - top-level inhibit run (to be built); WOLA unit testbench at the
+       boundary cycles (to be built)
+
+Cases that held:
+
+- Frame boundary: a write executed 2 cycles before sample 0 sets
+  ``tx_inhibit`` in the cycle before ``if_frame`` and blanks that frame; one
+  executed 1 cycle before or in the sample-0 cycle applies from the next
+  frame. Between samples 0 the IF register takes ``blank_q``, so no frame is
+  cut. A set and a clear in consecutive frames blank exactly the frames
+  between them.
+- Data path held: ``blank_q`` and ``tx_inhibit`` are on the ungated clock
+  in the RTL, so a write while waiting or in a switch is kept, and the first
+  sample 0 after the start or the resume decides. ``START_LATENCY`` is
+  112 cycles (16 mod 32), so a switch pauses the output in mid-frame, and
+  ``blank_q`` carries the frame's decision across the pause.
+- Core reset while inhibited clears ``tx_inhibit``, ``blank_q`` and the IF
+  register at once. ``STATUS`` resets to ``0x8``.
+- Reads: ``TX_CTRL`` returns ``INHIBIT`` in bit 0, ``STATUS[4]`` is
+  ``blank_q``, and ``ID`` reads ``0x5FB0_0016`` at overlap 6. Address 0x04
+  goes to the core, since the ring node keeps only 0x00 and 0x01, and it
+  aliases no counter or carrier page in the register file.
+- Setup at ss: the IF data pins have 1.207 ns in mode A (``if_q[3]`` from
+  ``u_tree_q.total[1]``) and 2.960 ns in mode B, against 0.1 to 0.3 ns for
+  one more gate. ``if_valid`` and ``if_frame`` have 3.57 ns from ``run``.
+  ``xfer_rdata[4]`` and ``xfer_rdata[0]``, which take the new read terms,
+  have 0.440 ns and 0.723 ns in mode A.
+- Hold at ff: 0.361 ns at ``if_i[1]``, 0.320 ns at ``xfer_rdata[4]``, and a
+  gate on these paths only adds delay.
+- Crossings: every new register and signal is in the core domain. The read
+  data reaches the ring through the existing handshake, and ``ID`` stays in
+  the ring node.
+- Scan: with E2's fix each new register shares its neighbour's clock net
+  and follows it in its chain, so no chain changes clock, no lockup is
+  added and shift hold is that of the neighbour.
+
+Not checked: the
+number of nets whose structural signature differs between two separate
+syntheses (which sets the size of the edit), and the frozen counts, since
+the ECO script and its configuration do not exist yet.
+
 Known weaknesses
 ----------------
 
