@@ -35,3 +35,5 @@ $(ECO_NETLIST): $(BUILD)/keys/eco_synth.key
 eco-synth: $(ECO_NETLIST)
 
 .PHONY: eco-sources eco-synth
+
+include eco/tb.mk
