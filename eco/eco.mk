@@ -76,3 +76,4 @@ eco-derive: $(ECO_EDITS)
 eco-layout: $(ECO_FINAL).def $(ECO_FINAL).gds
 
 .PHONY: eco-derive eco-layout
+include eco/tb.mk
