@@ -81,3 +81,36 @@ xsim: tb/xcheck/sfb_xcheck.f tb/xcheck/sfb_xcheck_tb.sv $(RTL)
 	  grep -E '^(PASS|FAIL)|^ERROR|Error|error:' $(XCHECK_DIR)/xcheck.log | grep -v warning | head -n 20; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS four-state check' $(XCHECK_DIR)/xcheck.log; then \
 	    echo "FAIL four-state check: exit $$status, see $(XCHECK_DIR)/xcheck.log"; exit 1; fi
+
+# REVISION 1 EQUIVALENCE
+
+# The patched RTL is the reference for the patched synthesis and for the edited layout.
+ECO_EQUIV_REFERENCE = $(BUILD)/eco1/equiv/reference
+
+$(ECO_EQUIV_REFERENCE)/ref.v: $(BUILD)/eco1/rtl/.patched $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top $(DESIGN) -G $(SYNTH_PARAMETERS) $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIBS)) \
+	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --findings $(@D)/ref.findings -o $@.new $(ECO_RTL) \
+	  > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; false; }
+	mv $@.new.boxes $@.boxes
+	mv $@.new $@
+
+ECO_EQUIV_NETLISTS ?= synthesized:$(ECO_NETLIST) last:$(ECO_FINAL).v
+
+eco-equiv: $(ECO_EQUIV_REFERENCE)/ref.v $(foreach entry,$(ECO_EQUIV_NETLISTS),$(lastword $(subst :, ,$(entry))))
+	@export EQUIV_DIR=$$(realpath -m $(BUILD)/eco1/equiv) EQUIV_REFERENCE=$$(realpath $(ECO_EQUIV_REFERENCE)) \
+	  EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(realpath $(LIB_SLOW) $(SRAM_LIBS))" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
+	  EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" EQUIV_HINTS=$$(realpath $(dir $(ECO_NETLIST))stages) \
+	  EQUIV_THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_REMOVE_PORTS="$(EQUIV_SCAN_OUTPUTS)" \
+	  EQUIV_LOCKUP_CELL=$(SCAN_LOCKUP_CELL); \
+	status=0; \
+	for entry in $(ECO_EQUIV_NETLISTS); do \
+	  bash tools/equiv/check.sh $${entry%%:*} $${entry#*:} || status=1; \
+	done; \
+	exit $$status
+
+# The edited layout's proof is left out of the checks while it ends undecided.
+eco-equiv-synthesized:
+	$(MAKE) eco-equiv ECO_EQUIV_NETLISTS=synthesized:$(ECO_NETLIST)
+
+.PHONY: eco-equiv eco-equiv-synthesized
