@@ -51,7 +51,7 @@ $(ECO_EDITS): $(FINAL).def $(ECO_NETLIST) flow/eco_derive.py
 
 KEY_FILES_eco1 = flow/eco1.tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(FINAL).def $(ECO_EDITS) \
   $(SDC_FILES)
-KEY_VARS_eco1 = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS
+KEY_VARS_eco1 = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS SLEW_MARGIN CAP_MARGIN
 
 $(ECO_DIR)/1_edit.odb: $(BUILD)/keys/eco1.key
 	@mkdir -p $(ECO_REPORTS) $(BUILD)/logs
@@ -77,3 +77,27 @@ eco-layout: $(ECO_FINAL).def $(ECO_FINAL).gds
 
 .PHONY: eco-derive eco-layout
 include eco/tb.mk
+
+# EXTRACTION AND TIMING
+
+ECO_VIEWS = $(ECO_DIR)/views
+
+$(ECO_VIEWS)/$(DESIGN)_%.spef: $(ECO_FINAL).def flow/extract.tcl
+	@mkdir -p $(@D)
+	STAGE=extract STEP=extract STAGE_INPUT=$(ECO_FINAL).odb CORNERS=$* SPEF=$@.new PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/extract.tcl > $(BUILD)/logs/eco1_extract_$*.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/eco1_extract_$*.log; false; }
+	mv $@.new $@
+
+$(ECO_REPORTS)/final_%.rpt: $(ECO_FINAL).def $(ECO_VIEWS)/$(DESIGN)_slow.spef $(ECO_VIEWS)/$(DESIGN)_fast.spef \
+  $(SDC_FILES) flow/report_timing.tcl
+	STAGE=report STEP=report_timing STAGE_INPUT=$(ECO_FINAL).odb MODE_SDC=$(SDC_DIR)/$(DESIGN)_$*.sdc CLOCK_TREE_BUILT=1 \
+	  PARASITICS=extracted SPEF_FILES="$(ECO_VIEWS)/$(DESIGN)_slow.spef $(ECO_VIEWS)/$(DESIGN)_fast.spef" \
+	  REPORTS=$(ECO_REPORTS) PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 \
+	  || { tail -n 30 $@.log; false; }
+	mv $@.log $@
+	grep -E '^(wns|tns|worst|corner)' $@
+
+eco-timing: $(PLACE_MODES:%=$(ECO_REPORTS)/final_%.rpt)
+
+.PHONY: eco-timing

@@ -16,8 +16,10 @@ proc escaped {name} {
 }
 
 set insts [dict create]
+set start_names [dict create]
 foreach inst [$block getInsts] {
   dict set insts [plain [$inst getName]] $inst
+  dict set start_names [$inst getName] 1
 }
 set nets [dict create]
 foreach net [$block getNets] {
@@ -127,8 +129,25 @@ set places [dict create]
 foreach inst $new_insts {
   dict set places [$inst getName] $centre
 }
+# A gate that drives a moved register pin stands beside that register.
+set pinned [dict create]
+foreach move $moved_pins {
+  lassign $move inst_name pin old_net net_name
+  set register [find_inst $inst_name]
+  foreach iterm [[find_net $net_name] getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+      dict set pinned [[$iterm getInst] getName] [$register getLocation]
+    }
+  }
+}
+dict for {name place} $pinned {
+  dict set places $name $place
+}
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $pinned [$inst getName]]} {
+      continue
+    }
     set points [expr {[dict exists $anchors [$inst getName]] ? [dict get $anchors [$inst getName]] : {}}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -258,6 +277,42 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# DRIVE
+
+# A new gate with more than four loads takes the strongest size of its family, since the
+# edit repairs no net of the release.
+set resized 0
+foreach inst $new_insts {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+  }
+  if {$loads <= 4} {
+    continue
+  }
+  regexp {^(.*)_[0-9]+$} [[$inst getMaster] getName] -> family
+  set strongest {}
+  set strength 0
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${family}_(\\d+)\$" [$master getName] -> size] && $size > $strength} {
+        set strongest $master
+        set strength $size
+      }
+    }
+  }
+  if {$strongest ne {} && $strongest ne [$inst getMaster]} {
+    $inst swapMaster $strongest
+    incr resized
+  }
+}
+
 # PLACEMENT
 
 foreach inst $new_insts {
@@ -265,13 +320,60 @@ foreach inst $new_insts {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+detailed_placement
+
+# REPAIR
+
+# Only the new cells and the nets they join may change: every other cell and net is held,
+# so that the repair buffers and sizes the edit alone.
+set touched_nets {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      lappend touched_nets [plain [$net getName]]
+    }
+  }
+}
+set touched_nets [lsort -unique $touched_nets]
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $new_insts {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+foreach name $touched_nets {
+  unset_dont_touch [get_nets [escaped $name]]
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0
+set repair_cells 0
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair [$inst getName]]} {
+    incr repair_cells
+  }
+  if {![dict exists $start_names [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -326,6 +428,8 @@ set report [open $::env(REPORTS)/eco1_edit.rpt w]
 puts $report "cells added [llength $new_insts]"
 puts $report "nets added [llength $new_nets]"
 puts $report "pins moved [llength $moved_pins]"
+puts $report "new gates sized up for fanout $resized"
+puts $report "cells added by repair $repair_cells"
 puts $report "release signals joined $reused"
 puts $report "fill cells removed and placed again $removed_fill"
 puts $report "nets rerouted [dict size $touched]"
