@@ -4,7 +4,8 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
-  check-clocks check-exceptions check-power-sources equiv scan-sim xsim
+  check-clocks check-exceptions check-power-sources equiv scan-sim xsim eco-model-tests eco-equiv-synthesized eco-layout \
+  eco-timing
 
 model-test:
 	$(PYTHON) model/test_model.py
