@@ -43,6 +43,10 @@ eco-synth: $(ECO_NETLIST)
 ECO_EDITS = $(ECO_DIR)/edits.tcl
 ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
 
+# Setup is repaired with a margin, because the repair sees placement estimates while the
+# release around the edit is routed.
+export ECO_SETUP_MARGIN ?= 0.4
+
 $(ECO_EDITS): $(FINAL).def $(ECO_NETLIST) flow/eco_derive.py
 	@mkdir -p $(ECO_REPORTS)
 	$(PYTHON) flow/eco_derive.py $(FINAL).v $(ECO_NETLIST) --lef $(CELL_LEF) $(SRAM_LEFS) --liberty $(LIB_SLOW) \
@@ -51,7 +55,8 @@ $(ECO_EDITS): $(FINAL).def $(ECO_NETLIST) flow/eco_derive.py
 
 KEY_FILES_eco1 = flow/eco1.tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(FINAL).def $(ECO_EDITS) \
   $(SDC_FILES)
-KEY_VARS_eco1 = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS SLEW_MARGIN CAP_MARGIN
+KEY_VARS_eco1 = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS SLEW_MARGIN CAP_MARGIN \
+  ECO_SETUP_MARGIN
 
 $(ECO_DIR)/1_edit.odb: $(BUILD)/keys/eco1.key
 	@mkdir -p $(ECO_REPORTS) $(BUILD)/logs
