@@ -90,11 +90,11 @@
   "bench": {
     "top": "sfb_tb",
     "files": [
-      "tb/sfb_tb.sv"
+      "build/eco1/tb/sfb_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco1/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -103,6 +103,7 @@
       "+test=playout",
       "+test=errors",
       "+test=registers",
+      "+test=inhibit",
       "+test=loops",
       "+test=resets +reset=core",
       "+test=resets +reset=pkt",

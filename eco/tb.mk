@@ -16,3 +16,29 @@ eco-model-tests: $(ECO_MODEL) $(ECO_DIR)/rtl/.patched
 	$(PYTHON) $(ECO_DIR)/model/test_model.py
 
 .PHONY: eco-model eco-model-tests
+
+# The top-level bench and its case generator are patched copies. The cases come from the
+# patched model beside them, and every case is written again, since the ID and STATUS
+# checks of the released cases change with the revision.
+ECO_BENCH = $(ECO_DIR)/tb/.patched
+ECO_CASES = $(ECO_DIR)/tests/cases/.generated
+
+$(ECO_BENCH): tb/sfb_tb.sv tests/gen_cases.py eco/tb.patch
+	rm -rf $(ECO_DIR)/tb $(ECO_DIR)/tests
+	@mkdir -p $(ECO_DIR)/tb $(ECO_DIR)/tests
+	cp tb/sfb_tb.sv $(ECO_DIR)/tb/
+	cp tests/gen_cases.py $(ECO_DIR)/tests/
+	patch -d $(ECO_DIR) -p0 --no-backup-if-mismatch --quiet < eco/tb.patch
+	touch $@
+
+$(ECO_CASES): $(ECO_BENCH) $(ECO_MODEL)
+	rm -rf $(@D)
+	$(PYTHON) $(ECO_DIR)/tests/gen_cases.py --out $(@D) > $(ECO_DIR)/tests/cases.log
+	touch $@
+
+eco-bench: $(ECO_CASES)
+
+# The sign-off's bench reads the patched copies, so they come with the patched sources.
+eco-sources: $(ECO_CASES)
+
+.PHONY: eco-bench
