@@ -73,9 +73,9 @@ The generator refuses a plan in which a frame beside a change is silent.
 
 The bench does not look inside the design, because the sign-off's design check forbids
 it. Instead it starts each ``TX_CTRL`` write 68 samples ahead of the sample 0 of its frame.
-The execute then falls 14 to 18 core cycles ahead of that sample 0 (seen in a development
-run that printed the register), so the ring's jitter of a few cycles cannot move the
-write into another frame. With a lead of 40 samples the execute fell in the frame itself
+The execute then falls 18 to 21 core cycles ahead of that sample 0 (seen in development
+runs of seeds 1 and 5 that printed the register), so the ring's jitter of a few cycles
+cannot move the write into another frame. With a lead of 40 samples the execute fell in the frame itself
 and the run failed as it should, with frames 12, 28 and 42 differing (96 mismatches).
 
 .. list-table::
