@@ -85,6 +85,9 @@ and the run failed as it should, with frames 12, 28 and 42 differing (96 mismatc
      - Result
    * - ``signoff run signoff/sfb_eco1.toml --only design,bench``
      - ``PASS design 14 of 14``, ``PASS bench 19 of 19`` (twelve runs, 28 s)
+   * - ``signoff run signoff/sfb_eco1.toml --only coverage,mutants``
+     - lines 99.7 % (1617 of 1622), branches 99.3 % (911 of 917), mutants 28 of 30 and 20 of 20
+       in control logic, both ``PASS``
    * - ``+test=registers`` alone, simulator, patched RTL
      - ``1454 checks, 0 mismatches``, ``BENCH PASS``
    * - ``+test=inhibit`` with the released WOLA (ports added, no blanking)
@@ -92,5 +95,7 @@ and the run failed as it should, with frames 12, 28 and 42 differing (96 mismatc
 
 Unchecked at the top level: a write while the data path waits for a strobe or during a
 clock switch, a set and a clear in consecutive frames, and writes one or two cycles ahead
-of a sample 0. The model check covers these. The four-state and gate-level runs of the
+of a sample 0. The model check covers these. The two surviving mutants (``u_bins.bank_1_q`` inverted
+and a bit of ``error_sum_s2`` in the loops) lie outside the change. The mutant that holds
+``blank_now`` off sample 0 is caught by the inhibit run. The four-state and gate-level runs of the
 new test have not been made.
