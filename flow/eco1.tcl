@@ -361,7 +361,7 @@ foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 set repair_cells 0
 set new_insts {}
 foreach inst [$block getInsts] {
