@@ -4,8 +4,8 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
-  check-clocks check-exceptions check-power-sources equiv scan-sim xsim eco-model-tests eco-equiv-synthesized eco-layout \
-  eco-timing
+  check-clocks check-exceptions check-power-sources equiv scan-sim xsim eco-model-tests eco-signoff-function \
+  eco-equiv-synthesized eco-layout eco-timing
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -18,6 +18,11 @@ signoff-function:
 signoff-coverage:
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
+# Revision 1's function checks on the patched copies.
+eco-signoff-function: eco-sources
+	$(SIGNOFF) run -j $(THREADS) signoff/sfb_eco1.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/eco1-function
+
 # Constraints and taps on the placed design, in every mode and corner.
 signoff-early: $(BUILD)/9_repair.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/9_repair.def
@@ -28,7 +33,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-.PHONY: check model-test signoff-function signoff-coverage signoff-early signoff
+.PHONY: check model-test signoff-function signoff-coverage signoff-early signoff eco-signoff-function
 
 # TIMING EXCEPTIONS
 

@@ -405,3 +405,12 @@ flow's own reports are the source until the sign-off row.
      - none
      - SIGNOFF PASS, 31 checks; faults 5 of 5
      - as S6
+   * - ECO1
+     - revision 1 edit on the release 1.1 database (R30)
+     - edit, repair of the edit's nets, detailed route, fill, GDS
+     - -0.211 / +0.809 / +0.957
+     - -0.348 (A)
+     - +0.130 (ff)
+     - none
+     - 0 router violations, 0 antenna violations; frozen check passes
+     - R30 and 465 added cells
