@@ -354,10 +354,11 @@ modes, and the final layout).
        free site. Removing fill to make room removes start cells, which the
        frozen placement check reports.
      - serious
-     - Remove the fill cells in a small window around each new cell's start
-       place before legalisation, fill again in step 4, and list the fill
-       cells in the frozen table's exceptions with that reason.
-     - ECO run record (to be built); sign-off ``frozen`` placement
+     - Remove the fill before legalisation and fill again after routing.
+       The edit takes all fill out, and the fill goes back on the same sites
+       under the same names, so no exception is needed.
+     - run ECO1 (``runs/eco1.rst``): sign-off ``frozen`` passes with no
+       start cell moved or removed
    * - E2
      - A new register takes the clock net of "the nearest register on the
        same clock". ``tx_inhibit`` joins pins in the register file (about
@@ -373,8 +374,10 @@ modes, and the final layout).
        ``u_regfile.hit_loop_q`` for the register file's two and of
        ``u_wola.if_i`` for ``blank_q``), and start each new register beside
        that register.
-     - top-level inhibit run with writes while waiting and in a switch (to
-       be built); ``make equiv`` on the ECO netlist
+     - run ECO1: each new register takes the clock of the nearest register
+       on its own clock net in the patched synthesis, so all three are on
+       the ungated tree; a top-level run with writes while waiting and in a
+       switch is still to be built
    * - E3
      - The cycle in which the core executes a write is internal. The ring
        request reaches the core through a two-flop synchroniser from the
@@ -387,8 +390,10 @@ modes, and the final layout).
        write within two cycles of sample 0 blanks either that frame or the
        next, always whole. The exact boundary is tested on the register
        file and WOLA signals.
-     - top-level inhibit run (to be built); WOLA unit testbench at the
-       boundary cycles (to be built)
+     - open: the interface note does not yet give the window. The
+       top-level ``inhibit`` run aims each write 68 samples ahead of its
+       frame and checks whole frames; the boundary cycles are covered by the
+       model's inhibit check only
 
 Cases that held:
 
