@@ -114,3 +114,27 @@ eco-equiv-synthesized:
 	$(MAKE) eco-equiv ECO_EQUIV_NETLISTS=synthesized:$(ECO_NETLIST)
 
 .PHONY: eco-equiv eco-equiv-synthesized
+
+# REVISION 1: SCAN SHIFT AND FOUR-STATE CHECK
+
+# The edited netlist is shifted through every chain of its own table, and the patched
+# RTL runs the four-state check.
+eco-scan-sim: $(ECO_SCAN_DIR)/chains.txt tb/scan/sfb_scan.f tb/scan/sfb_scan_tb.sv
+	@$(SIM_TOOL) sim -f tb/scan/sfb_scan.f $(ECO_FINAL).v --top sfb_scan_tb --seed $(SCAN_SEED) \
+	  --threads $(THREADS) +chains=$(ECO_SCAN_DIR)/chains.txt > $(ECO_SCAN_DIR)/scan_sim.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL)|^ERROR|Error|error:' $(ECO_SCAN_DIR)/scan_sim.log | grep -v warning | head -n 40; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS scan shift' $(ECO_SCAN_DIR)/scan_sim.log; then \
+	    echo "FAIL scan shift of $(ECO_FINAL).v: exit $$status, see $(ECO_SCAN_DIR)/scan_sim.log"; exit 1; fi; \
+	  echo "PASS scan shift of $(ECO_FINAL).v"
+
+eco-xsim: $(ECO_XCHECK_LIST) $(ECO_XCHECK_BENCH) $(ECO_DIR)/rtl/.patched
+	@mkdir -p $(ECO_DIR)/xcheck
+	@$(SIM_TOOL) sim -f $(ECO_XCHECK_LIST) $(ECO_RTL) --top sfb_xcheck_tb --seed $(XCHECK_SEED) \
+	  --threads $(THREADS) > $(ECO_DIR)/xcheck/xcheck.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL)|^ERROR|Error|error:' $(ECO_DIR)/xcheck/xcheck.log | grep -v warning | head -n 20; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS four-state check' $(ECO_DIR)/xcheck/xcheck.log; then \
+	    echo "FAIL four-state check of the patched RTL: exit $$status, see $(ECO_DIR)/xcheck/xcheck.log"; exit 1; fi
+
+.PHONY: eco-scan-sim eco-xsim

@@ -3,6 +3,10 @@
 SYNTH_TOOL = gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
+# The equivalence checker's SAT solver alone, which the derivation of an edit asks for
+# each changed register pin.
+SAT_RUN = eqcheck sat
+
 # LAYOUT
 
 PNR_TOOL = laypnr
