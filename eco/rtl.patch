@@ -98,20 +98,27 @@
      read_value = 32'd0;
      if (hit_status_q) begin
 -      read_value[3:0] = status;
-+      read_value[4:0] = status;
++      read_value[3:0] = status[3:0];
      end
      if (hit_loop_q) begin
        read_value[5:0]   = fill_target;
-@@ -270,6 +285,9 @@
-       read_value[24]    = fill_en;
-       read_value[25]    = ts_en;
+@@ -292,6 +307,16 @@
+       read_value[6:0]   = state_fill_q;
+       read_value[31:16] = state_ts_err_q;
      end
-+    if (hit_tx_q) begin
-+      read_value[0] = tx_inhibit;
++    // Revision 1's bits come last and join by OR. The hits are one-hot, so STATUS[4]
++    // and TX_CTRL read as if assigned in their own branches; written so, revision 1
++    // adds one term to each bit of the released read logic and changes nothing that the
++    // other registers read.
++    if (hit_status_q) begin
++      read_value[4] = read_value[4] | status[4];
 +    end
-     if (hit_count_q) begin
-       for (int i = 0; i < COUNTERS; i++) begin
-         if (count_index == 3'(i)) begin
++    if (hit_tx_q) begin
++      read_value[0] = read_value[0] | tx_inhibit;
++    end
+   end
+ 
+   // The hold registers have no reset, so a core reset cannot change them while the ring may
 --- rtl/sfb_ring_node.sv
 +++ rtl/sfb_ring_node.sv
 @@ -25,7 +25,8 @@

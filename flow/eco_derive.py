@@ -113,6 +113,41 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
         self.directions = directions
 
+    @classmethod
+    def edited(cls, release, cells, connections, moves, absorbed):
+        # The release netlist with the edit made: new cells, moved pins and the release
+        # gates that the edit takes out.
+        view = cls.__new__(cls)
+        view.ports = dict(release.ports)
+        view.directions = release.directions
+        view.cells = dict(release.cells)
+        for last, *_ in absorbed:
+            del view.cells[last]
+        pins = {}
+        for label, pin, kind, net in connections:
+            if kind == 'new' and label not in release.cells and net in release.driver:
+                raise EcoError(f'new net {net} has the name of a release net')
+            pins.setdefault(label, {})[pin] = net
+        for label, master in cells.items():
+            if label in release.cells:
+                raise EcoError(f'new cell {label} has the name of a release cell')
+            view.cells[label] = (master, pins.get(label, {}))
+        for name, pin, kind, net in moves:
+            master, old_pins = view.cells[name]
+            view.cells[name] = (master, dict(old_pins, **{pin: net}))
+        view.driver = {}
+        view.loads = {}
+        for name, (master, cell_pins) in view.cells.items():
+            for pin, net in cell_pins.items():
+                direction = view.directions[master].get(pin)
+                if direction == 'output':
+                    if net in view.driver:
+                        raise EcoError(f'edited netlist: net {net} has two drivers')
+                    view.driver[net] = (name, pin)
+                elif direction is not None:
+                    view.loads.setdefault(net, []).append((name, pin))
+        return view
+
     def inputs(self, name):
         master, pins = self.cells[name]
         return {pin: net for pin, net in pins.items() if self.directions[master].get(pin) == 'input'}
@@ -157,23 +192,39 @@ def compile_function(text):
 class Signatures:
     def __init__(self, functions, width, seed):
         self.functions = functions
+        self.random_width = width
         self.width = width
         self.mask = (1 << width) - 1
         self.seed = seed
         self.compiled = {}
+        self.counterexamples = []
+
+    # A counterexample of the check below adds one bit to every word: its leaves take the
+    # values that the solver found, every other leaf a value of its own hash.
+    def add_counterexample(self, values):
+        self.counterexamples.append(values)
+        self.width = self.random_width + len(self.counterexamples)
+        self.mask = (1 << self.width) - 1
 
     def leaf_word(self, key):
         import hashlib
         words = []
         count = 0
-        while count * 256 < self.width:
+        while count * 256 < self.random_width:
             digest = hashlib.sha256(f'{self.seed}:{count}:{key}'.encode()).digest()
             words.append(int.from_bytes(digest, 'little'))
             count += 1
         value = 0
         for word in reversed(words):
             value = (value << 256) | word
-        return value & self.mask
+        value &= (1 << self.random_width) - 1
+        for index, values in enumerate(self.counterexamples):
+            if key in values:
+                bit = values[key]
+            else:
+                bit = hashlib.sha256(f'{self.seed}:x{index}:{key}'.encode()).digest()[0] & 1
+            value |= bit << (self.random_width + index)
+        return value
 
     def evaluate(self, master, pin, inputs):
         key = (master, pin)
@@ -442,6 +493,62 @@ def derive(release, patched, signatures, inserted_ports, search_limit=4000, pair
                         best = (price, clear, force)
         return best
 
+    # Or the term that the release net lacks is an AND of a few signals or their
+    # complements that cost at most two gates each, and each of which covers the term:
+    # chosen one at a time, each clearing the most of what must stay 0.
+    def literal_search(net, release_net, old, new, most=4):
+        must_one = ~old & new & mask
+        if old & ~new & mask or not must_one:
+            return None
+        candidates = [(('patched', candidate), patched_signature(candidate)) for candidate in cone(net, search_limit)]
+        candidates += [(('release', candidate), release_signature(candidate))
+                       for candidate in release_cone(release_net, search_limit)]
+        literals = []
+        for item, word in candidates:
+            if item[0] == 'patched' and cost(item[1], set()) > 2:
+                continue
+            for negated in (False, True):
+                value = ~word & mask if negated else word
+                if value & must_one == must_one:
+                    literals.append((item, negated, value))
+        remaining = ~new & mask
+        chosen = []
+        while remaining and len(chosen) < most:
+            pick = None
+            for item, negated, value in literals:
+                cleared = bin(remaining & ~value).count('1')
+                if cleared and (pick is None or cleared > pick[0]
+                                or cleared == pick[0] and cost(item[1], set()) < cost(pick[1][1], set())):
+                    pick = (cleared, item, negated, value)
+            if pick is None:
+                return None
+            chosen.append((pick[1], pick[2]))
+            remaining &= pick[3]
+        if remaining:
+            return None
+        seen = set()
+        price = sum(cost(item[1], seen) if item[0] == 'patched' else 0 for item, _ in chosen) + len(chosen) - 1
+        return price, chosen
+
+    # Or the register pin takes another signal where the two netlists differ: a
+    # multiplexer selects the release net or that signal.
+    def select_search(net, release_net, old, new):
+        candidates = [(('patched', candidate), patched_signature(candidate)) for candidate in cone(net, pair_limit)]
+        candidates += [(('release', candidate), release_signature(candidate))
+                       for candidate in release_cone(release_net, pair_limit)]
+        differ = (old ^ new) & mask
+        best = None
+        for select, select_word in candidates:
+            if select_word & differ != differ or select_word & mask == mask:
+                continue
+            for value, value_word in candidates:
+                if (value_word ^ new) & select_word & mask == 0:
+                    seen = set()
+                    price = sum(cost(item[1], seen) if item[0] == 'patched' else 0 for item in (select, value))
+                    if best is None or price < best[0]:
+                        best = (price, select, value)
+        return best
+
     # A changed input is first sought as one gate on its release net and one signal of the
     # patched cone, which keeps the release's logic in place; otherwise its cone is copied.
     mask = signatures.mask
@@ -460,6 +567,50 @@ def derive(release, patched, signatures, inserted_ports, search_limit=4000, pair
                     if best is None or price < best[0]:
                         best = (price, candidate, gate, old_pin, other_pin)
         before = len(created)
+        if best is None or best[0] > 2:
+            term = literal_search(net, release_net, old, new)
+            if term is not None and len(term[1]) > 1 and (best is None or term[0] + 1 < best[0]):
+                price, chosen = term
+                sources = [(source_of(item), negated) for item, negated in chosen]
+                (first, first_negated), rest = sources[0], sources[1:]
+                if first_negated:
+                    second, second_negated = rest.pop(0)
+                    if second_negated:
+                        gate, pins = 'nor2_1', ('A', 'B')
+                    else:
+                        gate, pins = 'and2b_1', ('A_N', 'B')
+                    label = f'eco1_g{next(cell_numbers)}'
+                    patches.append(label)
+                    cells[label] = PREFIX + gate
+                    output = f'eco1_n{next(net_numbers)}'
+                    connections.append((label, pins[0]) + first)
+                    connections.append((label, pins[1]) + second)
+                    connections.append((label, 'Y' if gate.startswith('nor') else 'X', 'new', output))
+                    first = ('new', output)
+                for source, negated in rest:
+                    label = f'eco1_g{next(cell_numbers)}'
+                    patches.append(label)
+                    output = f'eco1_n{next(net_numbers)}'
+                    if negated:
+                        cells[label] = PREFIX + 'and2b_1'
+                        connections.append((label, 'A_N') + source)
+                        connections.append((label, 'B') + first)
+                    else:
+                        cells[label] = PREFIX + 'and2_1'
+                        connections.append((label, 'A') + first)
+                        connections.append((label, 'B') + source)
+                    connections.append((label, 'X', 'new', output))
+                    first = ('new', output)
+                label = f'eco1_g{next(cell_numbers)}'
+                patches.append(label)
+                cells[label] = PREFIX + 'or2_1'
+                output = f'eco1_n{next(net_numbers)}'
+                connections.append((label, 'A', 'release', release_net))
+                connections.append((label, 'B') + first)
+                connections.append((label, 'X', 'new', output))
+                moves.append((name, pin, 'new', output))
+                spent[f'{name}/{pin}'] = len(created) - before + len(chosen)
+                continue
         if best is None or best[0] > 2:
             paired = pair_search(name, pin, net, release_net, old, new)
             if paired is not None and (best is None or paired[0] + 1 < best[0]):
@@ -484,6 +635,21 @@ def derive(release, patched, signatures, inserted_ports, search_limit=4000, pair
                 connections.append((label, 'X', 'new', output))
                 moves.append((name, pin, 'new', output))
                 spent[f'{name}/{pin}'] = len(created) - before + 2
+                continue
+        if best is None or best[0] > 4:
+            chosen = select_search(net, release_net, old, new)
+            if chosen is not None and (best is None or chosen[0] + 1 < best[0]):
+                price, select, value = chosen
+                label = f'eco1_g{next(cell_numbers)}'
+                patches.append(label)
+                cells[label] = PREFIX + 'mux2_1'
+                output = f'eco1_n{next(net_numbers)}'
+                connections.append((label, 'A0', 'release', release_net))
+                connections.append((label, 'A1') + source_of(value))
+                connections.append((label, 'S') + source_of(select))
+                connections.append((label, 'X', 'new', output))
+                moves.append((name, pin, 'new', output))
+                spent[f'{name}/{pin}'] = len(created) - before + 1
                 continue
         if best is not None and best[0] < 1 << 30 and len(best) == 7:
             price, first, second, inner, inner_first, inner_second, outer = best
@@ -522,6 +688,55 @@ def derive(release, patched, signatures, inserted_ports, search_limit=4000, pair
         moves.append((name, pin, 'new', output))
         spent[f'{name}/{pin}'] = len(created) - before + 1
 
+    # A two-input gate that joins a release net to the register pin adds a stage behind the
+    # release's last gate. Where that gate drives the pin alone, it gives way to its
+    # inverting twin, and the joining gate becomes the inverting form that takes the
+    # complement: one stage less on the release's path.
+    absorbed = []
+    drivers = {}
+    for label, pin, kind, net in connections:
+        if kind == 'new' and patched_pin_is_output(label, pin, cells, patched, release):
+            drivers[net] = label
+    release_uses = {}
+    for label, pin, kind, net in connections:
+        if kind == 'release':
+            release_uses.setdefault(net, []).append(label)
+    for index, (name, pin, kind, net) in enumerate(moves):
+        if kind != 'new' or net not in drivers:
+            continue
+        label = drivers[net]
+        gate = function(cells[label])
+        if gate not in JOINING:
+            continue
+        old_pin, other_pin, inverted, pin_map = JOINING[gate]
+        pins = {entry[1]: entry for entry in connections if entry[0] == label}
+        if pins[old_pin][2] != 'release':
+            continue
+        release_net = pins[old_pin][3]
+        if release_net not in release.driver or release_uses.get(release_net) != [label]:
+            continue
+        last, _ = release.driver[release_net]
+        if leaf(release, last) or release.loads.get(release_net, []) != [(name, pin)]:
+            continue
+        twin = inverting_twin(release.cells[last][0], release.inputs(last), signatures)
+        if twin is None:
+            continue
+        twin_label = f'eco1_g{next(cell_numbers)}'
+        twin_output = f'eco1_n{next(net_numbers)}'
+        cells[twin_label] = twin
+        patches.append(twin_label)
+        kept = [entry for entry in connections if entry[0] != label]
+        for input_pin, input_net in sorted(release.inputs(last).items()):
+            kept.append((twin_label, input_pin, 'release', input_net))
+        kept.append((twin_label, 'Y', 'new', twin_output))
+        cells[label] = PREFIX + inverted
+        kept.append((label, pin_map['twin'], 'new', twin_output))
+        kept.append((label, pin_map['other']) + pins[other_pin][2:])
+        kept.append((label, 'Y', 'new', net))
+        connections[:] = kept
+        absorbed.append((last, release.cells[last][0], twin_label, twin, label, inverted))
+        spent[f'{name}/{pin}'] = spent.get(f'{name}/{pin}', 0) + 1
+
     # Clock peers of each new register: the release registers on the same clock net
     peers = {}
     for name in added:
@@ -535,13 +750,66 @@ def derive(release, patched, signatures, inserted_ports, search_limit=4000, pair
         peers[name] = sorted(near or same)
         if not peers[name]:
             raise EcoError(f'{name}: no release register shares its clock')
+    # Copies of a signal are the nets that buffers carry from the same source, so that the
+    # edit may take whichever is nearest.
+    def source(net):
+        while net in release.driver:
+            name, _ = release.driver[net]
+            if leaf(release, name) or not TRANSPARENT.match(function(release.cells[name][0])):
+                break
+            net = release.inputs(name).get('A', net)
+        return net
+
     equivalents = {}
     for _, _, kind, net in connections:
         if kind == 'release':
-            others = [other for other in copies.get(release_signature(net), []) if other != net]
+            others = [other for other in copies.get(release_signature(net), [])
+                      if other != net and source(other) == source(net)]
             if others:
                 equivalents[net] = others[:64]
-    return changed, added, removed, cells, connections, moves, peers, spent, equivalents
+    return changed, added, removed, cells, connections, moves, peers, spent, equivalents, absorbed
+
+
+# Joining gates and their inverting forms: the pin of the release net, the pin of the
+# other signal, the gate that takes the release gate's complement, and its pins.
+JOINING = {
+    'or2': ('A', 'B', 'nand2b_1', {'twin': 'B', 'other': 'A_N'}),
+    'or2b': ('A', 'B_N', 'nand2_1', {'twin': 'A', 'other': 'B'}),
+    'and2': ('A', 'B', 'nor2b_1', {'twin': 'A', 'other': 'B_N'}),
+    'and2b': ('B', 'A_N', 'nor2_1', {'twin': 'A', 'other': 'B'}),
+}
+
+
+def patched_pin_is_output(label, pin, cells, patched, release):
+    master = cells[label]
+    directions = patched.directions.get(master) or release.directions.get(master, {})
+    return directions.get(pin) == 'output'
+
+
+def inverting_twin(master, inputs, signatures):
+    # The twin has the same inputs and the complement of the function, checked on random
+    # words; the same drive strength where the library has it. Buffers keep their place:
+    # the release's repair put them there to drive a wire.
+    kind = function(master)
+    size = master.rsplit('_', 1)[1]
+    names = []
+    if re.match(r'^(and|or)\d', kind):
+        names.append('n' + kind)
+    if re.match(r'^a\d+b?o$', kind) or re.match(r'^o\d+b?a$', kind):
+        names.append(kind + 'i')
+    for name in names:
+        for twin in (f'{PREFIX}{name}_{size}', f'{PREFIX}{name}_1'):
+            if twin not in signatures.functions or 'Y' not in signatures.functions[twin]:
+                continue
+            words = {pin: signatures.leaf_word(f'twin:{pin}') for pin in inputs}
+            try:
+                original = signatures.evaluate(master, 'X', words)
+                complement = signatures.evaluate(twin, 'Y', words)
+            except (EcoError, KeyError, NameError):
+                continue
+            if complement == ~original & signatures.mask:
+                return twin
+    return None
 
 
 def is_tree_copy(name):
@@ -559,6 +827,123 @@ def scan_master(master):
     raise EcoError(f'no scan twin for {master}')
 
 
+# CHECK
+
+# Each changed register pin and each input of a new register is proved against the patched
+# netlist over the leaves, which both share by name: the two cones go into one formula
+# that asks for leaf values where they differ, for the equivalence checker's solver. A
+# solution is a counterexample, which joins the simulation words before the derivation
+# runs again.
+class Formula:
+    def __init__(self, functions):
+        self.functions = functions
+        self.count = 0
+        self.clauses = []
+        self.leaves = {}
+        self.tables = {}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = self.variable()
+        return self.leaves[key]
+
+    def table(self, master, pin, input_pins):
+        key = (master, pin, tuple(input_pins))
+        if key not in self.tables:
+            text = self.functions.get(master, {}).get(pin)
+            if text is None:
+                raise EcoError(f'no function for {master}/{pin}')
+            names, code = compile_function(text)
+            missing = [name for name in names if name not in input_pins]
+            if missing:
+                raise EcoError(f'{master}/{pin}: the function reads unconnected pins {missing}')
+            rows = []
+            for bits in range(1 << len(input_pins)):
+                values = {name: (bits >> index) & 1 for index, name in enumerate(input_pins)}
+                rows.append(eval(code, {}, {name: values[name] for name in names}) & 1)
+            self.tables[key] = rows
+        return self.tables[key]
+
+    def gate(self, rows, inputs):
+        output = self.variable()
+        for bits, value in enumerate(rows):
+            clause = [-literal if (bits >> index) & 1 else literal for index, literal in enumerate(inputs)]
+            clause.append(output if value else -output)
+            self.clauses.append(clause)
+        return output
+
+    def write(self, path, extra):
+        with open(path, 'w') as out:
+            out.write(f'p cnf {self.count} {len(self.clauses) + len(extra)}\n')
+            for clause in self.clauses + extra:
+                out.write(' '.join(map(str, clause)) + ' 0\n')
+
+
+def encode(netlist, formula, memo, net):
+    if net in memo:
+        return memo[net]
+    if net not in netlist.driver:
+        literal = formula.leaf(('port' if net in netlist.ports else 'open') + ':' + net)
+    else:
+        name, pin = netlist.driver[net]
+        master, _ = netlist.cells[name]
+        if leaf(netlist, name):
+            literal = formula.leaf(f'leaf:{name}:{pin}')
+        else:
+            inputs = sorted(netlist.inputs(name).items())
+            literals = [encode(netlist, formula, memo, input_net) for _, input_net in inputs]
+            literal = formula.gate(formula.table(master, pin, [input_pin for input_pin, _ in inputs]), literals)
+    memo[net] = literal
+    return literal
+
+
+def solve(command, folder, name, formula, extra):
+    import os
+    import subprocess
+    path = os.path.join(folder, name)
+    formula.write(path + '.cnf', extra)
+    run = subprocess.run(command.split() + [path + '.cnf', path + '.lrat'], capture_output=True, text=True)
+    if run.returncode == 20:
+        return None
+    if run.returncode != 10:
+        raise EcoError(f'the solver ended with exit {run.returncode} on {path}.cnf: {run.stderr.strip()[:200]}')
+    values = set()
+    for line in run.stdout.splitlines():
+        if line.startswith('v '):
+            values.update(int(word) for word in line.split()[1:] if word != '0')
+    return values
+
+
+def check(patched, edited, changed, added, functions, command, folder):
+    import os
+    os.makedirs(folder, exist_ok=True)
+    points = [(name, pin) for name, pin, _ in changed]
+    for name in added:
+        master, pins = patched.cells[name]
+        for pin in sorted(patched.inputs(name)):
+            if pin not in CLOCK_PINS and pin not in SCAN_PINS:
+                points.append((name, pin))
+    counterexamples = []
+    for index, (name, pin) in enumerate(points):
+        edited_net = edited.cells[name][1].get(pin)
+        patched_net = patched.cells[name][1].get(pin)
+        if edited_net is None or patched_net is None:
+            raise EcoError(f'{name}/{pin} is open in the edited or the patched netlist')
+        formula = Formula(functions)
+        first = encode(edited, formula, {}, edited_net)
+        second = encode(patched, formula, {}, patched_net)
+        values = solve(command, folder, f'point{index}', formula, [[first, second], [-first, -second]])
+        if values is None:
+            continue
+        leaves = {key: int(variable in values) for key, variable in formula.leaves.items()}
+        counterexamples.append((name, pin, leaves))
+    return len(points), counterexamples
+
+
 # OUTPUT
 
 def brace(text):
@@ -567,7 +952,7 @@ def brace(text):
     return '{' + text + '}'
 
 
-def write_edits(path, cells, connections, moves, peers, changed, added, equivalents):
+def write_edits(path, cells, connections, moves, peers, changed, added, equivalents, absorbed):
     with open(path, 'w') as out:
         out.write('# Generated by flow/eco_derive.py from the release netlist and the patched synthesis.\n')
         out.write('set eco_cells {\n')
@@ -585,6 +970,9 @@ def write_edits(path, cells, connections, moves, peers, changed, added, equivale
         out.write('}\nset eco_moves {\n')
         for instance, pin, kind, net in moves:
             out.write(f'  {{{brace(instance)} {pin} {kind} {brace(net)}}}\n')
+        out.write('}\nset eco_removals {\n')
+        for last, _, twin_label, _, _, _ in absorbed:
+            out.write(f'  {{{brace(last)} {brace(twin_label)}}}\n')
         out.write('}\n')
 
 
@@ -599,17 +987,33 @@ def main():
     parser.add_argument('--inserted-ports', default='scan_out*')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--solver', required=True, help='a SAT solver command that takes CNF and proof files')
+    parser.add_argument('--work', required=True, help='folder for the formulas')
+    parser.add_argument('--rounds', type=int, default=12)
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
     release = Netlist(args.release, directions)
     patched = Netlist(args.patched, directions)
-    signatures = Signatures(read_functions(args.liberty), args.width, args.seed)
-    changed, added, removed, cells, connections, moves, peers, spent, equivalents = derive(release, patched, signatures, args.inserted_ports)
+    functions = read_functions(args.liberty)
+    signatures = Signatures(functions, args.width, args.seed)
+    for round_number in range(1, args.rounds + 1):
+        changed, added, removed, cells, connections, moves, peers, spent, equivalents, absorbed = derive(
+            release, patched, signatures, args.inserted_ports)
+        edited = Netlist.edited(release, cells, connections, moves, absorbed)
+        points, counterexamples = check(patched, edited, changed, added, functions, args.solver, args.work)
+        print(f'eco: round {round_number}: {points} points proved, {len(counterexamples)} differ'
+              + ''.join(f', {name}/{pin}' for name, pin, _ in counterexamples[:8]))
+        if not counterexamples:
+            break
+        for _, _, leaves in counterexamples:
+            signatures.add_counterexample(leaves)
+    else:
+        raise EcoError(f'the edit still differs from the patched netlist after {args.rounds} rounds')
     print(f'eco: release leaves without a patched twin: {len(removed)}', ' '.join(removed[:20]))
     if not changed and not added:
         raise EcoError('the patched netlist equals the release: nothing to change')
-    write_edits(args.edits, cells, connections, moves, peers, changed, added, equivalents)
+    write_edits(args.edits, cells, connections, moves, peers, changed, added, equivalents, absorbed)
 
     gates = [name for name in cells if name.startswith('eco1_g')]
     with open(args.report, 'w') as report:
@@ -630,6 +1034,11 @@ def main():
             report.write(f'  {name}  gates {spent[name]}\n')
         reused = sorted({net for _, _, kind, net in connections + moves if kind == 'release'})
         report.write(f'release nets reused {len(reused)}\n')
+        report.write(f'derivation rounds {round_number}, counterexamples {len(signatures.counterexamples)}, '
+                     f'points proved {points}\n')
+        report.write(f'release gates replaced by their inverting twins {len(absorbed)}\n')
+        for last, master, twin_label, twin, label, inverted in absorbed:
+            report.write(f'  {last} {function(master)} -> {twin_label} {function(twin)}, {label} -> {function(PREFIX + inverted)}\n')
     print(f'eco: {len(added)} registers and {len(gates)} gates added, {len(changed)} inputs changed')
 
 
