@@ -5,7 +5,8 @@ SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
   check-clocks check-exceptions check-power-sources equiv scan-sim xsim eco-model-tests eco-signoff-function \
-  eco-equiv-synthesized eco-layout eco-timing
+  eco-equiv-synthesized eco-layout eco-timing eco-signoff-early eco-scan-chains eco-scan-sim eco-xsim eco-clocks \
+  eco-floorplan eco-switching-gate
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -27,13 +28,17 @@ eco-signoff-function: eco-sources
 signoff-early: $(BUILD)/9_repair.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/9_repair.def
 
+# The same on the edited layout of revision 1.
+eco-signoff-early: $(ECO_FINAL).def
+	$(SIGNOFF) run signoff/sfb_eco1.toml --early $(ECO_FINAL).def
+
 # The whole sign-off on the routed design; SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-.PHONY: check model-test signoff-function signoff-coverage signoff-early signoff eco-signoff-function
+.PHONY: check model-test signoff-function signoff-coverage signoff-early signoff eco-signoff-function eco-signoff-early
 
 # TIMING EXCEPTIONS
 

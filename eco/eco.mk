@@ -47,16 +47,24 @@ ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
 # release around the edit is routed.
 export ECO_SETUP_MARGIN ?= 0.4
 
+# Setup repair of the edit prices area low: the edit is small and the core has room.
+export ECO_AREA_PER_PERIOD ?= 30
+
+# The second step mends the routed edit on its extracted wires, up to this setup slack at
+# the edit's endpoints, in at most this many rounds.
+export ECO1_SETUP_AIM ?= 0.1
+export ECO1_TIMING_ROUNDS ?= 2
+
 $(ECO_EDITS): $(FINAL).def $(ECO_NETLIST) flow/eco_derive.py
 	@mkdir -p $(ECO_REPORTS)
 	$(PYTHON) flow/eco_derive.py $(FINAL).v $(ECO_NETLIST) --lef $(CELL_LEF) $(SRAM_LEFS) --liberty $(LIB_SLOW) \
-	  --edits $@.new --report $(ECO_REPORTS)/derive.rpt
+	  --edits $@.new --report $(ECO_REPORTS)/derive.rpt --solver "$(SAT_RUN)" --work $(ECO_DIR)/derive
 	mv $@.new $@
 
 KEY_FILES_eco1 = flow/eco1.tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(FINAL).def $(ECO_EDITS) \
   $(SDC_FILES)
 KEY_VARS_eco1 = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS SLEW_MARGIN CAP_MARGIN \
-  ECO_SETUP_MARGIN
+  ECO_SETUP_MARGIN ECO_AREA_PER_PERIOD
 
 $(ECO_DIR)/1_edit.odb: $(BUILD)/keys/eco1.key
 	@mkdir -p $(ECO_REPORTS) $(BUILD)/logs
@@ -64,9 +72,25 @@ $(ECO_DIR)/1_edit.odb: $(BUILD)/keys/eco1.key
 	  REPORTS=$(ECO_REPORTS) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/eco1.tcl > $(BUILD)/logs/eco1.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco1.log; false; }
 
-$(ECO_FINAL).def: $(ECO_DIR)/1_edit.odb flow/final.tcl
+$(ECO_DIR)/1_edit.cells: $(ECO_DIR)/1_edit.odb ;
+
+# Second step: the routed edit is extracted, and the edit's own cells and nets are
+# mended where the extracted wires miss.
+KEY_FILES_eco1_timing = flow/eco1_timing.tcl flow/open.tcl flow/save.tcl flow/supplies.tcl $(ECO_DIR)/1_edit.odb \
+  $(ECO_DIR)/1_edit.cells $(SDC_FILES)
+KEY_VARS_eco1_timing = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS SLEW_MARGIN \
+  CAP_MARGIN ECO_AREA_PER_PERIOD ECO1_SETUP_AIM ECO1_TIMING_ROUNDS ECO_HOLD_MARGIN
+
+$(ECO_DIR)/2_timing.odb: $(BUILD)/keys/eco1_timing.key
+	@mkdir -p $(ECO_REPORTS) $(BUILD)/logs
+	STAGE=eco1_timing STEP=eco1_timing STAGE_INPUT=$(ECO_DIR)/1_edit.odb STAGE_OUTPUT=$(ECO_DIR)/2_timing \
+	  ECO_CELL_LIST=$(ECO_DIR)/1_edit.cells ECO_SPEF_DIR=$(ECO_DIR)/parasitics REPORTS=$(ECO_REPORTS) \
+	  PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/eco1_timing.tcl > $(BUILD)/logs/eco1_timing.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/eco1_timing.log; false; }
+
+$(ECO_FINAL).def: $(ECO_DIR)/2_timing.odb flow/final.tcl
 	@mkdir -p $(@D)
-	STAGE=final STEP=final STAGE_INPUT=$(ECO_DIR)/1_edit.odb FINAL=$(ECO_FINAL) PNR_HOOKS=$(PNR_HOOKS) \
+	STAGE=final STEP=final STAGE_INPUT=$(ECO_DIR)/2_timing.odb FINAL=$(ECO_FINAL) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/final.tcl > $(BUILD)/logs/eco1_final.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco1_final.log; false; }
 
 $(ECO_FINAL).odb $(ECO_FINAL).v: $(ECO_FINAL).def ;
@@ -106,3 +130,48 @@ $(ECO_REPORTS)/final_%.rpt: $(ECO_FINAL).def $(ECO_VIEWS)/$(DESIGN)_slow.spef $(
 eco-timing: $(PLACE_MODES:%=$(ECO_REPORTS)/final_%.rpt)
 
 .PHONY: eco-timing
+
+# OWN CHECKS ON THE EDITED LAYOUT
+
+# The chain table of the edit is the release's with each inserted flop counted on the
+# chain of the flop before it; the edited netlist is traced against it.
+ECO_SCAN_DIR = $(ECO_DIR)/scan
+
+$(ECO_REPORTS)/scan_chains.rpt $(ECO_SCAN_DIR)/chains.txt &: $(ECO_FINAL).v $(FINAL).v $(REPORTS)/scan_chains.rpt \
+  $(ECO_DIR)/1_edit.odb flow/scan_chains.py
+	@mkdir -p $(ECO_SCAN_DIR)
+	$(PYTHON) flow/scan_chains.py $(ECO_FINAL).v $(ECO_REPORTS)/scan_chains.rpt $(ECO_SCAN_DIR)/chains.txt.new \
+	  --release-netlist $(FINAL).v --release-report $(REPORTS)/scan_chains.rpt \
+	  --edit-report $(ECO_REPORTS)/eco1_edit.rpt
+	mv $(ECO_SCAN_DIR)/chains.txt.new $(ECO_SCAN_DIR)/chains.txt
+
+eco-scan-chains: $(ECO_SCAN_DIR)/chains.txt
+
+# The clock trees of the edited layout, measured as the release's are, at every corner
+# and in both functional modes, and compared with the release's.
+ECO_CLOCK_TOLERANCE ?= 0.005
+ECO_NEW_REGISTERS = 3
+ECO_CLOCK_REPORTS = $(foreach m,mode_a mode_b,$(VIEW_CORNERS:%=$(ECO_REPORTS)/clock_$(m)_%.rpt))
+
+define eco_clock_report
+$(ECO_REPORTS)/clock_$(1)_%.rpt: $(ECO_VIEWS)/$(DESIGN)_%.spef flow/clock_report.tcl $(SDC_FILES)
+	@mkdir -p $$(@D)
+	STAGE=clock_report STEP=clock_report STAGE_INPUT=$(ECO_FINAL).odb SPEF_FILES=$$< \
+	  MODE_SDC=$(SDC_DIR)/$(DESIGN)_$(1).sdc \
+	  CLOCK_CORNER=$$* CLOCK_REPORT=$$@.new PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) flow/clock_report.tcl > $(BUILD)/logs/eco1_clock_$(1)_$$*.log 2>&1; status=$$$$?; \
+	  if [ -f $$@.new ]; then cat $$@.new; else tail -n 30 $(BUILD)/logs/eco1_clock_$(1)_$$*.log; fi; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else mv -f $$@.new $$@.failed 2>/dev/null; exit 1; fi
+endef
+$(foreach m,mode_a mode_b,$(eval $(call eco_clock_report,$(m))))
+
+eco-clocks: $(ECO_CLOCK_REPORTS) $(CLOCK_REPORTS) flow/clock_compare.py
+	$(PYTHON) flow/clock_compare.py --tolerance $(ECO_CLOCK_TOLERANCE) --added $(ECO_NEW_REGISTERS) \
+	  $(foreach r,$(ECO_CLOCK_REPORTS),$(subst $(ECO_REPORTS),$(REPORTS),$(r)):$(r)) > $(ECO_REPORTS)/clock_compare.txt; \
+	  status=$$?; grep -E '^FAIL|clock comparison' $(ECO_REPORTS)/clock_compare.txt; exit $$status
+
+# The floorplan rules on the edited layout.
+eco-floorplan: $(ECO_FINAL).def flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py $(ECO_FINAL).def
+
+.PHONY: eco-scan-chains eco-clocks eco-floorplan

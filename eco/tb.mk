@@ -42,3 +42,16 @@ eco-bench: $(ECO_CASES)
 eco-sources: $(ECO_CASES)
 
 .PHONY: eco-bench
+
+# The four-state bench reads the ID, so revision 1 runs a patched copy, which also reads
+# TX_CTRL after the reset.
+ECO_XCHECK_BENCH = $(ECO_DIR)/xcheck/tb/xcheck/sfb_xcheck_tb.sv
+ECO_XCHECK_LIST = $(ECO_DIR)/xcheck/tb/xcheck/sfb_xcheck.f
+
+$(ECO_XCHECK_BENCH) $(ECO_XCHECK_LIST) &: tb/xcheck/sfb_xcheck_tb.sv tb/xcheck/sfb_xcheck.f eco/xcheck.patch
+	rm -rf $(ECO_DIR)/xcheck/tb
+	@mkdir -p $(ECO_DIR)/xcheck/tb/xcheck
+	cp tb/xcheck/sfb_xcheck_tb.sv $(ECO_DIR)/xcheck/tb/xcheck/
+	patch -d $(ECO_DIR)/xcheck -p0 --no-backup-if-mismatch --quiet < eco/xcheck.patch
+	sed 's|^tb/xcheck/sfb_xcheck_tb.sv$$|$(ECO_XCHECK_BENCH)|' tb/xcheck/sfb_xcheck.f > $(ECO_XCHECK_LIST)
+	grep -qxF '$(ECO_XCHECK_BENCH)' $(ECO_XCHECK_LIST)

@@ -111,6 +111,41 @@ foreach move $eco_moves {
   lappend moved_pins [list $inst_name $pin [plain [$old_net getName]] $net_name]
 }
 
+# RELEASE GATES GIVEN UP
+
+# A release gate that the edit replaces by its inverting twin is taken out; the twin
+# starts where it stood. The gate's input nets are routed again, and its output net,
+# which joins nothing now, is removed.
+set removed_places [dict create]
+set removed_cells {}
+set removal_nets [dict create]
+foreach removal $eco_removals {
+  lassign $removal name twin
+  set inst [find_inst $name]
+  dict set removed_places $twin [$inst getLocation]
+  set joined {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend joined $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  dict unset insts $name
+  foreach net $joined {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict unset nets [plain [$net getName]]
+      odb::dbNet_destroy $net
+    } else {
+      dict set removal_nets [plain [$net getName]] $net
+    }
+  }
+  lappend removed_cells $name
+}
+
 # START PLACES
 
 # Each new cell starts at the mean place of the cells it joins, found by a few rounds of
@@ -139,6 +174,9 @@ foreach move $moved_pins {
       dict set pinned [[$iterm getInst] getName] [$register getLocation]
     }
   }
+}
+dict for {name place} $removed_places {
+  dict set pinned $name $place
 }
 dict for {name place} $pinned {
   dict set places $name $place
@@ -348,6 +386,7 @@ foreach inst $new_insts {
 }
 set touched_nets [lsort -unique $touched_nets]
 estimate_parasitics -placement
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach inst $new_insts {
@@ -379,6 +418,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 source flow/supplies.tcl
+write_db $::env(STAGE_OUTPUT)_placed.odb
 
 # ROUTING
 
@@ -392,7 +432,12 @@ foreach inst $new_insts {
   }
 }
 foreach move $moved_pins {
-  dict set touched [lindex $move 2] [find_net [lindex $move 2]]
+  if {[dict exists $nets [lindex $move 2]]} {
+    dict set touched [lindex $move 2] [find_net [lindex $move 2]]
+  }
+}
+dict for {name net} $removal_nets {
+  dict set touched $name $net
 }
 foreach entry $scan_report {
   set next_inst [find_inst [lindex $entry 2]]
@@ -428,6 +473,10 @@ set report [open $::env(REPORTS)/eco1_edit.rpt w]
 puts $report "cells added [llength $new_insts]"
 puts $report "nets added [llength $new_nets]"
 puts $report "pins moved [llength $moved_pins]"
+puts $report "release gates removed [llength $removed_cells]"
+foreach name $removed_cells {
+  puts $report "removed $name"
+}
 puts $report "new gates sized up for fanout $resized"
 puts $report "cells added by repair $repair_cells"
 puts $report "release signals joined $reused"
@@ -442,6 +491,13 @@ foreach inst $new_insts {
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 close $report
+
+# The next step takes the edit's cells from this list.
+set list_file [open $::env(STAGE_OUTPUT).cells w]
+foreach inst $new_insts {
+  puts $list_file [plain [$inst getName]]
+}
+close $list_file
 
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {

@@ -83,7 +83,7 @@ def read_report(path):
 
 # Each chain is followed backwards from its scan output, since every net has one driver
 # while a flop's output may feed its successor through buffers shared with functional loads.
-def trace(index, ports, cells, driver):
+def trace(index, ports, cells, driver, members=None):
     start = f'scan_in[{index}]'
     end = f'scan_out[{index}]'
     if ports.get(start) != 'input' or ports.get(end) != 'output':
@@ -103,6 +103,8 @@ def trace(index, ports, cells, driver):
         if SCAN_FLOP.match(master) and pin == 'Q':
             flops += 1
             following = 'SCD'
+            if members is not None:
+                members[name] = index
         elif LOCKUP.match(master) and pin == 'Q':
             lockups += 1
             following = 'D'
@@ -123,14 +125,54 @@ def trace(index, ports, cells, driver):
 
 # MAIN
 
+# An edit of a routed layout inserts each new flop after a release flop. Its chain table
+# is the release's, with each insertion counted on the chain of that flop, found by
+# tracing the release netlist.
+EDIT_SCAN = re.compile(r'^scan (\S+) after (\S+), before (\S+)$')
+
+
+def edited_table(release_netlist, release_report, edit_report, table):
+    ports, cells, driver = read_netlist(release_netlist)
+    chains, (total_flops, total_lockups) = read_report(release_report)
+    members = {}
+    for index in sorted(chains):
+        trace(index, ports, cells, driver, members)
+    flops = {index: count for index, (count, _) in chains.items()}
+    inserted = 0
+    with open(edit_report) as report:
+        for line in report:
+            match = EDIT_SCAN.match(line.strip())
+            if not match:
+                continue
+            new, after, _ = match.groups()
+            if after not in members:
+                raise ChainError(f'{edit_report}: {after} is on no chain of {release_netlist}')
+            flops[members[after]] += 1
+            inserted += 1
+    if inserted == 0:
+        raise ChainError(f'{edit_report}: no scan insertion is listed')
+    with open(table, 'w') as out:
+        for index in sorted(chains):
+            out.write(f'chain {index:2d}  flops {flops[index]:6d}  lockups {chains[index][1]:2d}  '
+                      f'from scan_in[{index}] to scan_out[{index}]\n')
+        out.write(f'flops {total_flops + inserted}  roots 0  lockups {total_lockups}  written from {release_report} '
+                  f'and {edit_report}\n')
+    print(f'edited chain table: {inserted} flops inserted into the release chains')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist')
     parser.add_argument('report')
     parser.add_argument('output')
+    parser.add_argument('--release-netlist', help='with --edit-report: write REPORT from the release table first')
+    parser.add_argument('--release-report')
+    parser.add_argument('--edit-report')
     args = parser.parse_args()
 
     try:
+        if args.edit_report:
+            edited_table(args.release_netlist, args.release_report, args.edit_report, args.report)
         ports, cells, driver = read_netlist(args.netlist)
         expected, (total_flops, total_lockups) = read_report(args.report)
         scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
