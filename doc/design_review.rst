@@ -390,10 +390,12 @@ modes, and the final layout).
        write within two cycles of sample 0 blanks either that frame or the
        next, always whole. The exact boundary is tested on the register
        file and WOLA signals.
-     - open: the interface note does not yet give the window. The
-       top-level ``inhibit`` run aims each write 68 samples ahead of its
-       frame and checks whole frames; the boundary cycles are covered by the
-       model's inhibit check only
+     - the interface note gives the window (Transmit inhibit: 3 ``ring_clk``
+       periods and 4 to 5 core periods from the last request byte), taken
+       from the ring node's and register file's RTL. Open: the top-level
+       ``inhibit`` run aims each write 68 samples ahead of its frame and
+       checks whole frames; the boundary cycles are covered by the model's
+       inhibit check only
 
 Cases that held:
 

@@ -316,6 +316,18 @@ blanked whole or not at all:
 - A core reset clears ``TX_CTRL`` and the blanking at once; the output starts
   again unblanked, as after any core reset.
 
+The cycle in which the core executes a write follows from the register ring
+(section Register ring). Count ``ring_clk`` edges from the edge that samples
+the request's last byte (byte 6): the node decodes the frame at the first,
+takes the request state at the second, and raises its request to the core at
+the third. The core takes the request through a two-flop synchroniser and
+executes the write in the cycle that begins with its fourth clock edge after
+the request rises, or its fifth where the first edge comes too close to the
+request to take it. So a write is executed 3 ``ring_clk`` periods and 4 to 5
+core periods after its last byte is sampled, and one issued within a core
+period or so of the boundary above may blank either that frame or the next,
+always whole.
+
 ``STATUS[4]`` is 1 from the first blanked sample 0 until the first sample 0
 that is not blanked, and keeps its value while the data path waits; a core
 reset clears it. A read of ``TX_CTRL`` returns ``INHIBIT`` in bit 0 and 0
