@@ -109,7 +109,7 @@ eco-equiv: $(ECO_EQUIV_REFERENCE)/ref.v $(foreach entry,$(ECO_EQUIV_NETLISTS),$(
 	done; \
 	exit $$status
 
-# The edited layout's proof is left out of the checks while it ends undecided.
+# The patched synthesis alone, while the edit is being worked on.
 eco-equiv-synthesized:
 	$(MAKE) eco-equiv ECO_EQUIV_NETLISTS=synthesized:$(ECO_NETLIST)
 
