@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
   check-clocks check-exceptions check-power-sources equiv scan-sim xsim eco-model-tests eco-signoff-function \
-  eco-equiv-synthesized eco-layout eco-timing eco-signoff-early eco-scan-chains eco-scan-sim eco-xsim eco-clocks \
+  eco-equiv eco-layout eco-timing eco-signoff-early eco-scan-chains eco-scan-sim eco-xsim eco-clocks \
   eco-floorplan eco-switching-gate
 
 model-test:
@@ -32,11 +32,15 @@ signoff-early: $(BUILD)/9_repair.odb
 eco-signoff-early: $(ECO_FINAL).def
 	$(SIGNOFF) run signoff/sfb_eco1.toml --early $(ECO_FINAL).def
 
-# The whole sign-off on the routed design; SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv.
+# The whole sign-off of release 1.1's layout and then of revision 1's edited layout,
+# each judged even if the other fails; SIGNOFF_FLAGS=--record writes the runs' figures
+# to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+signoff: gds eco-layout eco-sources
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/sfb_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 .PHONY: check model-test signoff-function signoff-coverage signoff-early signoff eco-signoff-function eco-signoff-early
 

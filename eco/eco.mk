@@ -39,7 +39,9 @@ eco-synth: $(ECO_NETLIST)
 # EDIT
 
 # The edit is derived from the routed netlist of the release and the patched synthesis,
-# and made on the release's final database.
+# and made on the release's final database. Its path is named here and not taken from
+# FINAL, which the view targets of revision 1 set to the edited layout.
+ECO_START = $(BUILD)/final/$(DESIGN)
 ECO_EDITS = $(ECO_DIR)/edits.tcl
 ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
 
@@ -55,20 +57,20 @@ export ECO_AREA_PER_PERIOD ?= 30
 export ECO1_SETUP_AIM ?= 0.1
 export ECO1_TIMING_ROUNDS ?= 2
 
-$(ECO_EDITS): $(FINAL).def $(ECO_NETLIST) flow/eco_derive.py
+$(ECO_EDITS): $(ECO_START).def $(ECO_NETLIST) flow/eco_derive.py
 	@mkdir -p $(ECO_REPORTS)
-	$(PYTHON) flow/eco_derive.py $(FINAL).v $(ECO_NETLIST) --lef $(CELL_LEF) $(SRAM_LEFS) --liberty $(LIB_SLOW) \
+	$(PYTHON) flow/eco_derive.py $(ECO_START).v $(ECO_NETLIST) --lef $(CELL_LEF) $(SRAM_LEFS) --liberty $(LIB_SLOW) \
 	  --edits $@.new --report $(ECO_REPORTS)/derive.rpt --solver "$(SAT_RUN)" --work $(ECO_DIR)/derive
 	mv $@.new $@
 
-KEY_FILES_eco1 = flow/eco1.tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(FINAL).def $(ECO_EDITS) \
+KEY_FILES_eco1 = flow/eco1.tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(ECO_START).def $(ECO_EDITS) \
   $(SDC_FILES)
 KEY_VARS_eco1 = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS SLEW_MARGIN CAP_MARGIN \
   ECO_SETUP_MARGIN ECO_AREA_PER_PERIOD
 
 $(ECO_DIR)/1_edit.odb: $(BUILD)/keys/eco1.key
 	@mkdir -p $(ECO_REPORTS) $(BUILD)/logs
-	STAGE=eco1 STEP=eco1 STAGE_INPUT=$(FINAL).odb STAGE_OUTPUT=$(ECO_DIR)/1_edit ECO_EDITS=$(ECO_EDITS) \
+	STAGE=eco1 STEP=eco1 STAGE_INPUT=$(ECO_START).odb STAGE_OUTPUT=$(ECO_DIR)/1_edit ECO_EDITS=$(ECO_EDITS) \
 	  REPORTS=$(ECO_REPORTS) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/eco1.tcl > $(BUILD)/logs/eco1.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco1.log; false; }
 
@@ -111,6 +113,10 @@ include eco/tb.mk
 
 ECO_VIEWS = $(ECO_DIR)/views
 
+# The clock reports read the extractions through a pattern, which would make them
+# intermediate files.
+.SECONDARY: $(VIEW_CORNERS:%=$(ECO_VIEWS)/$(DESIGN)_%.spef)
+
 $(ECO_VIEWS)/$(DESIGN)_%.spef: $(ECO_FINAL).def flow/extract.tcl
 	@mkdir -p $(@D)
 	STAGE=extract STEP=extract STAGE_INPUT=$(ECO_FINAL).odb CORNERS=$* SPEF=$@.new PNR_HOOKS=$(PNR_HOOKS) \
@@ -137,11 +143,11 @@ eco-timing: $(PLACE_MODES:%=$(ECO_REPORTS)/final_%.rpt)
 # chain of the flop before it; the edited netlist is traced against it.
 ECO_SCAN_DIR = $(ECO_DIR)/scan
 
-$(ECO_REPORTS)/scan_chains.rpt $(ECO_SCAN_DIR)/chains.txt &: $(ECO_FINAL).v $(FINAL).v $(REPORTS)/scan_chains.rpt \
+$(ECO_REPORTS)/scan_chains.rpt $(ECO_SCAN_DIR)/chains.txt &: $(ECO_FINAL).v $(ECO_START).v $(REPORTS)/scan_chains.rpt \
   $(ECO_DIR)/1_edit.odb flow/scan_chains.py
 	@mkdir -p $(ECO_SCAN_DIR)
 	$(PYTHON) flow/scan_chains.py $(ECO_FINAL).v $(ECO_REPORTS)/scan_chains.rpt $(ECO_SCAN_DIR)/chains.txt.new \
-	  --release-netlist $(FINAL).v --release-report $(REPORTS)/scan_chains.rpt \
+	  --release-netlist $(ECO_START).v --release-report $(REPORTS)/scan_chains.rpt \
 	  --edit-report $(ECO_REPORTS)/eco1_edit.rpt
 	mv $(ECO_SCAN_DIR)/chains.txt.new $(ECO_SCAN_DIR)/chains.txt
 
@@ -175,3 +181,28 @@ eco-floorplan: $(ECO_FINAL).def flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(ECO_FINAL).def
 
 .PHONY: eco-scan-chains eco-clocks eco-floorplan
+
+# HAND-OFF VIEWS
+
+# The views of the edited layout are written and read back as the release's are, from
+# the edited database into the edit's own folders. The pins and outline are frozen, so
+# the abstract must equal the release's line for line.
+ECO_VIEW_CHECK = $(ECO_REPORTS)/views
+
+eco-views: $(ECO_FINAL).def $(ECO_FINAL).gds
+	$(MAKE) views FINAL=$(ECO_FINAL) VIEWS=$(ECO_VIEWS) ECO_VIEW_PASS=1
+
+eco-check-views: eco-views $(VIEWS)/$(DESIGN).lef
+	$(MAKE) check-views FINAL=$(ECO_FINAL) VIEWS=$(ECO_VIEWS) VIEW_CHECK=$(ECO_VIEW_CHECK) ECO_VIEW_PASS=1
+	@if cmp -s $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef; then \
+	  echo "PASS abstract of revision 1 equals release 1.1's: $(ECO_VIEWS)/$(DESIGN).lef"; \
+	else diff $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef | head -n 20; \
+	  echo "FAIL abstract of revision 1 differs from release 1.1's"; exit 1; fi
+
+# make views and make check-views cover both layouts.
+ifndef ECO_VIEW_PASS
+views: eco-views
+check-views: eco-check-views
+endif
+
+.PHONY: eco-views eco-check-views
