@@ -99,3 +99,112 @@ of a sample 0. The model check covers these. The two surviving mutants (``u_bins
 and a bit of ``error_sum_s2`` in the loops) lie outside the change. The mutant that holds
 ``blank_now`` off sample 0 is caught by the inhibit run. The four-state and gate-level runs of the
 new test have not been made.
+
+Inhibit boundaries at the top level
+-----------------------------------
+
+The ``inhibit`` run now covers the boundary cases of the transmit inhibit in its second case,
+``inhibit_2``, which follows the core reset of ``inhibit_1``. We kept them in the same run
+because the sign-off allows twelve runs and the list already holds twelve. The case carries
+the model's unblanked samples of 240 frames, and the bench keeps its own list of TX_CTRL
+changes. Each change starts at the sample that the model's ``write_sample`` gives, and a frame
+is expected all zero when the last change at or before its sample 0 is a set. Every other frame
+must equal the model.
+
+The sign-off's design check forbids a bench that looks inside the design, so the bench
+predicts the execute cycle from its own clocks. It takes the ring edge that samples byte 6,
+counts three ring edges to the request and then four core edges, and skips any ring edge whose
+request would fall within 0.1 ns of a core edge. It starts a write at the first ring edge
+whose execute lands the wanted number of cycles ahead of a sample 0. The steps are:
+
+- a set while the data path waits for its first strobe after the core reset
+- a clear and a set executed 2, 1 and 0 cycles ahead of a sample 0, each followed by a read of
+  ``STATUS``
+- a clear, then a set and a clear as close together as the ring allows
+- a clock switch to ``samp_b`` with a set while the output is held, and a switch back with a
+  clear while held
+
+The ring node takes one request at a time, so the closest set and clear we reach execute
+about 100 cycles apart. Frames 64 to 66 are blanked in that step. A set and a clear in truly
+consecutive frames is still covered by the model check alone.
+
+The output of a clock switch pauses within a frame (after sample 2354 and 2674 in this run),
+because the data path stops at its own frame end and the output lags it by 112 cycles. A write
+during the hold therefore applies from the next sample 0 of the output, frames 74 and 84 here.
+The first six frames after a start are silent while the history fills, so the set made while
+waiting shows in the samples from frame 4 on and in ``STATUS[4]``. The generator refuses the
+case if a later frame starts or ends with a zero sample, because such a frame could hide a
+blanking that is one sample early or late.
+
+We checked the prediction once against the register file's ``execute_q`` in a development copy
+of the bench with a probe, which is not committed. All nine aimed writes executed in the
+predicted cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Predicted execute
+     - Probe
+     - First frame changed
+   * - clear, lead 2
+     - sample 254
+     - 224 + 30
+     - 8
+   * - set, lead 2
+     - 542
+     - 512 + 30
+     - 17
+   * - clear, lead 1
+     - 767
+     - 736 + 31
+     - 25
+   * - set, lead 1
+     - 1055
+     - 1024 + 31
+     - 34
+   * - clear, lead 0
+     - 1440
+     - 1408 + 32
+     - 46
+   * - set, lead 0
+     - 1696
+     - 1664 + 32
+     - 54
+   * - clear, lead 2
+     - 1918
+     - 1888 + 30
+     - 60
+   * - set, closest
+     - 2028
+     - 2016 + 12
+     - 64
+   * - clear, closest
+     - 2134
+     - 2112 + 22
+     - 67
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco-sources``, then ``signoff run signoff/sfb_eco1.toml --only design,bench``
+     - ``PASS design 14 of 14``, ``PASS bench 19 of 19`` (twelve runs, 35 s)
+   * - ``+test=inhibit``, simulator, patched RTL
+     - ``9570 checks, 0 mismatches``, ``BENCH PASS``
+   * - ``+test=inhibit`` with a WOLA copy that blanks each sample by the decision of the
+       frame before (one sample late)
+     - ``9570 checks, 14 mismatches``, ``BENCH FAIL``
+
+In the failing run every mismatch is sample 0 of a frame where the blanking changes, three in
+``inhibit_1`` (frames 12, 28 and 42) and eleven in ``inhibit_2`` (frames 8, 17, 25, 34, 46, 54,
+60, 64, 67, 74 and 84). For example::
+
+   MISMATCH case inhibit_2 sample 256 (frame 8, n 0): if_i 0 if_q 0, expected -196 -178
+   MISMATCH case inhibit_2 sample 544 (frame 17, n 0): if_i -1322 if_q -881, expected 0 0
+
+Still unchecked: the aimed writes run on ``samp_a`` alone and only for the seed of the run,
+so the fifth-edge case of the crossing is never reached in simulation without delays. The
+coverage, mutant, four-state and gate-level runs have not been repeated with the new steps.
+The bench's share of the 40 s budget grew from 28 s to 35 s.
