@@ -57,8 +57,8 @@
    real output_start_ns = 0.0;
    real output_end_ns = 0.0;
  
-+  // TX_CTRL changes placed by the bench itself, each from the sample that the model's
-+  // write_sample gives, over samples that the case holds unblanked
++  // TX_CTRL changes that the bench places at run time. Each starts at the sample that the
++  // model's write_sample gives, and the case holds the unblanked samples.
 +  int blank_starts [$];
 +  bit blank_values [$];
 +  int frame_sample = -1;
@@ -139,7 +139,7 @@
      reg_check(ADDR_CNT_DISABLED, 32'hFFFF_FFFF, 32'h1);
      reg_check(ADDR_CNT_CUT, 32'hFFFF_FFFF, 32'h0);
      reg_check(ADDR_CNT_BAD, 32'hFFFF_FFFF, 32'h0);
-@@ -1267,6 +1300,92 @@
+@@ -1267,6 +1300,93 @@
        reg_write(ADDR_LOOP, LOOP_RESET);
    endtask
  
@@ -166,11 +166,12 @@
 +             frame, begun, answered);
 +  endtask
 +
-+  // A write is executed in the core cycle that begins with the fourth core edge after the ring
-+  // node raises its request, three ring edges after the edge that samples byte 6. The bench
-+  // starts a request at the next ring edge whose execute cycle lies the wanted number of cycles
-+  // ahead of a sample 0, and passes over edges where the request comes within 0.1 ns of a core
-+  // edge, since those may take one cycle more.
++  // A request started at a falling ring edge has its byte 6 sampled 7.5 ring periods later, and
++  // the node raises its request to the core 3 periods after that. The write is executed in the
++  // core cycle that begins with the fourth core edge after the request. The bench starts the
++  // request at the first ring edge that puts the execute the wanted number of cycles ahead of a
++  // sample 0. It passes over edges whose request falls within 0.1 ns of a core edge, because
++  // those may take one cycle more.
 +  task automatic inhibit_aimed(input bit value, input int lead);
 +    realtime period;
 +    realtime request;
@@ -232,7 +233,7 @@
    // HOOKS
  
    task automatic run_hook(input int hook);
-@@ -1286,6 +1405,8 @@
+@@ -1286,6 +1406,8 @@
        core_reset_errors();
      else if (test_name == "registers" && hook == 3)
        test_mode_access();
@@ -241,7 +242,7 @@
      else
        fail($sformatf("case %s: no hook %0d in run %s", case_name, hook, test_name));
    endtask
-@@ -1546,6 +1667,7 @@
+@@ -1546,6 +1668,7 @@
          next_case = "workload";
        end
        "switch", "playout", "errors", "registers": next_case = test_name;
