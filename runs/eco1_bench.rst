@@ -93,9 +93,10 @@ and the run failed as it should, with frames 12, 28 and 42 differing (96 mismatc
    * - ``+test=inhibit`` with the released WOLA (ports added, no blanking)
      - ``2581 checks, 902 mismatches``, ``BENCH FAIL``
 
-Unchecked at the top level: a write while the data path waits for a strobe or during a
-clock switch, a set and a clear in consecutive frames, and writes one or two cycles ahead
-of a sample 0. The model check covers these. The two surviving mutants (``u_bins.bank_1_q`` inverted
+At this point a write while the data path waits for a strobe or during a clock switch, a set
+and a clear in consecutive frames, and writes one or two cycles ahead of a sample 0 were
+covered by the model check alone. The next section adds all but the consecutive frames to the
+top-level bench. The two surviving mutants (``u_bins.bank_1_q`` inverted
 and a bit of ``error_sum_s2`` in the loops) lie outside the change. The mutant that holds
 ``blank_now`` off sample 0 is caught by the inhibit run. The four-state and gate-level runs of the
 new test have not been made.
@@ -131,8 +132,9 @@ consecutive frames is still covered by the model check alone.
 The output of a clock switch pauses within a frame (after sample 2354 and 2674 in this run),
 because the data path stops at its own frame end and the output lags it by 112 cycles. A write
 during the hold therefore applies from the next sample 0 of the output, frames 74 and 84 here.
-The first six frames after a start are silent while the history fills, so the set made while
-waiting shows in the samples from frame 4 on and in ``STATUS[4]``. The generator refuses the
+After a start, frames 0 to 3 are silent and frames 4 and 5 nearly so while the history fills.
+The set made while waiting therefore shows in the samples from frame 4 on and in ``STATUS[4]``,
+which reads 0 before the start and 1 at frame 2. The generator refuses the
 case if a later frame starts or ends with a zero sample, because such a frame could hide a
 blanking that is one sample early or late.
 
@@ -190,21 +192,35 @@ predicted cycle.
    * - Run
      - Result
    * - ``make eco-sources``, then ``signoff run signoff/sfb_eco1.toml --only design,bench``
-     - ``PASS design 14 of 14``, ``PASS bench 19 of 19`` (twelve runs, 35 s)
+     - ``PASS design 14 of 14``, ``PASS bench 19 of 19`` (twelve runs, 27 s)
    * - ``+test=inhibit``, simulator, patched RTL
      - ``9570 checks, 0 mismatches``, ``BENCH PASS``
    * - ``+test=inhibit`` with a WOLA copy that blanks each sample by the decision of the
        frame before (one sample late)
      - ``9570 checks, 14 mismatches``, ``BENCH FAIL``
+   * - ``+test=inhibit`` with a WOLA copy that decides on INHIBIT one cycle late (a write two
+       cycles ahead applies a frame later)
+     - ``9570 checks, 96 mismatches``, ``BENCH FAIL``
+   * - ``+test=inhibit`` with seeds 2, 3, 4, 5, 7 and 11, patched RTL
+     - ``0 mismatches``, ``BENCH PASS`` each, and the probe agrees with all nine predictions
+       for seed 5
 
-In the failing run every mismatch is sample 0 of a frame where the blanking changes, three in
+With the one-sample-late copy every mismatch is sample 0 of a frame where the blanking changes, three in
 ``inhibit_1`` (frames 12, 28 and 42) and eleven in ``inhibit_2`` (frames 8, 17, 25, 34, 46, 54,
 60, 64, 67, 74 and 84). For example::
 
    MISMATCH case inhibit_2 sample 256 (frame 8, n 0): if_i 0 if_q 0, expected -196 -178
    MISMATCH case inhibit_2 sample 544 (frame 17, n 0): if_i -1322 if_q -881, expected 0 0
 
+With the decision one cycle late, inhibit_1 still passes because its writes execute about 20
+cycles ahead of a sample 0. Only the three writes aimed two cycles ahead fail, each with a
+whole frame of 32 samples (frames 8, 17 and 60)::
+
+   MISMATCH case inhibit_2 sample 256 (frame 8, n 0): if_i 0 if_q 0, expected -196 -178
+   case inhibit_2, all 7680 samples compared, 96 differ (first 256, last 1951)
+
 Still unchecked: the aimed writes run on ``samp_a`` alone and only for the seed of the run,
 so the fifth-edge case of the crossing is never reached in simulation without delays. The
 coverage, mutant, four-state and gate-level runs have not been repeated with the new steps.
-The bench's share of the 40 s budget grew from 28 s to 35 s.
+The bench took 35 s in a first sign-off run while two simulator builds shared the machine,
+and 27 s alone, so its 40 s budget is tight when the machine is loaded.
