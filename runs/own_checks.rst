@@ -26,6 +26,22 @@ Each of these checks was run once on an input that must fail.
    * - ``equiv`` on the routed netlist
      - the netlist copy of R8 before resized lockup latches were bypassed
      - ``INCONCLUSIVE (exit 2): unmatched-registers``, FAIL
+   * - proof of the derived edit (``flow/eco_derive.py``)
+     - the first round of revision 1's derivation on ECO1's patched
+       synthesis, whose patch for the ring node's read data bit 4 held on
+       all 4,096 random words
+     - ``round 1: 41 points proved, 1 differ,
+       u_ring_node.rdata_q[4]$_DFFE_PP_/D``; two rounds with the
+       counterexamples added were needed
+   * - ``eco-scan-chains`` (``flow/scan_chains.py --edit-report``)
+     - ECO1's edit report with one more insertion line after
+       ``u_wola.if_i[12]``
+     - ``FAIL chain 15: 1291 flops and 0 lockups traced, 1292 and 0
+       stitched``, exit 1
+   * - ``eco-clocks`` (``flow/clock_compare.py``)
+     - S6's clock report at ss in mode A against a copy with the core's
+       earliest arrival raised by 10 ps
+     - ``FAIL core earliest 3.870 -> 3.880 ns (+0.010)``, exit 1
 
 The exception check is the proof that the constraints' comments name: in the
 functional modes every scan-enable pin of the mux branch flops reads 0, and in
