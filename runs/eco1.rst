@@ -4,7 +4,8 @@ ECO1: transmit inhibit on the release 1.1 layout
 Revision 1 (interface note, Transmit inhibit; plan, Revision 1) was made as an
 edit of release 1.1's final database. Run ECO1 is the edit as committed, built
 from a clean build folder at ``THREADS=8``. The figures come from the flow's own
-reports (``build/eco1/reports``); no whole sign-off of revision 1 has been run.
+reports (``build/eco1/reports``). Its whole sign-off, run later, found the edit
+wrong at ``u_ring_node.rdata_q[4]``; run ECO2 (``runs/eco2.rst``) replaces it.
 
 Release database
 ----------------

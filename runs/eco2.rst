@@ -148,3 +148,51 @@ Own checks
 - Early sign-off on the edited DEF (``make eco-signoff-early``): lock,
   placement, exceptions, sdc and constrained pass (SIGNOFF PARTIAL, its best
   verdict).
+
+Whole sign-off
+--------------
+
+``signoff run signoff/sfb_eco1.toml`` on the layout of ECO2, built by the flow
+of commit ``c8b3bd0`` and judged with that commit's bench (before the boundary
+cases of the inhibit were added), passed 27 checks: among
+them slack in all three modes at ss, tt and ff (setup +0.103 ns, hold
++0.123 ns), electrical, DRC, LVS, antenna, routing, IR, power, the RTL check,
+crossings, clocks, frozen, bench, coverage, mutants and gate-level
+simulation. It failed on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - equiv
+     - 14 of 20,684 registers undecided, all in
+       ``u_wola.g_term[0].u_mult_q`` (``lower_product`` and
+       ``upper_product`` bits 10 to 16)
+     - the patched synthesis builds this multiplier with 61 full adders where
+       release 1.1's has 26 and ``o221ai`` trees; the check's solver stops at
+       its conflict limit. A run of the check alone at patience 12 took the
+       same 20 minutes and left the same 14 points, so the limit does not
+       scale. ECO1's patched synthesis, also built differently, was decided.
+   * - goals
+     - ``nets_rerouted`` 1,191, at most 313
+     - detailed routing moves neighbours of the edited nets to make way
+   * - slack, record
+     - a stale pending row for setup; no recorded row yet
+     - the row was removed; the record comes with S7
+
+``cells_added`` is 129, ``cells_removed`` 3 (the replaced gates, listed under
+``frozen.except``), ``cells_resized`` and ``cells_moved`` 0. Our proof of
+the edited netlist against the patched RTL (``make eco-equiv``) is
+EQUIVALENT, register by register, in 118 s, and so is the patched synthesis,
+which is why the equivalence row in ``signoff/pending`` is marked as a
+limit of the sign-off's solver.
+
+Not done
+--------
+
+- The router's moves of neighbouring nets are not held, so ``nets_rerouted``
+  stays over its goal. Routing the edit in a scratch copy with all other
+  nets made fixed special wiring and splicing the result back was not tried.
+- Release 1.2 is not made, since revision 1's sign-off is not a pass.

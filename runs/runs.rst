@@ -414,3 +414,23 @@ flow's own reports are the source until the sign-off row.
      - none
      - 0 router violations, 0 antenna violations; frozen check passes
      - R30 and 465 added cells
+   * - ECO2
+     - ``c8b3bd0``, revision 1 made again on the release 1.1 database (R30)
+     - proved edit, repair of the edit's nets, route, repair on the
+       extraction, fill, GDS, views
+     - +0.034 / +0.810 / +1.032
+     - 0
+     - +0.130 (ff)
+     - none
+     - 0 router violations, 0 antenna violations
+     - R30, 129 cells added, 3 removed
+   * - ECO2-S
+     - layout of ECO2, ``signoff/sfb_eco1.toml``
+     - whole sign-off
+     - +0.103 (worst of all modes and corners)
+     - 0
+     - +0.123 (ff)
+     - none
+     - SIGNOFF FAIL: 27 passed; equiv undecided on one multiplier,
+       ``nets_rerouted`` 1,191 of 313
+     - as ECO2
