@@ -392,10 +392,24 @@ modes, and the final layout).
        file and WOLA signals.
      - the interface note gives the window (Transmit inhibit: 3 ``ring_clk``
        periods and 4 to 5 core periods from the last request byte), taken
-       from the ring node's and register file's RTL. Open: the top-level
-       ``inhibit`` run aims each write 68 samples ahead of its frame and
-       checks whole frames; the boundary cycles are covered by the model's
-       inhibit check only
+       from the ring node's and register file's RTL. The top-level
+       ``inhibit`` run (its second case) aims writes at 2, 1 and 0 cycles
+       before sample 0 for a set and for a clear, and writes while waiting
+       for a strobe and during a switch (bench record of revision 1). A set
+       and a clear in consecutive frames cannot be issued through the ring
+       and rest on the model's inhibit check
+   * - E4
+     - The derivation matched nets of the two netlists on random words
+       alone. Its patch for the ring node's read data bit 4 held wherever
+       the node's address decode was false, so on all 4,096 words, and was
+       wrong for ``ID`` reads.
+     - serious
+     - Prove every changed register pin and every input of a new register
+       against the patched synthesis with a SAT solver, and run the
+       derivation again with each counterexample added to the words.
+     - run ECO2 (``runs/eco2.rst``): the proof found the bit in ECO1's edit
+       in its first round; ECO2's whole sign-off passes the RTL check and the
+       gate-level bench, and our proof of the edited netlist is EQUIVALENT
 
 Cases that held:
 
