@@ -407,7 +407,7 @@ modes, and the final layout).
      - Prove every changed register pin and every input of a new register
        against the patched synthesis with a SAT solver, and run the
        derivation again with each counterexample added to the words.
-     - run ECO2 (``runs/eco2.rst``): the proof found the bit in ECO1's edit
+     - run ECO2 (``runs/eco2.rst``): on ECO1's patched synthesis the proof found the bit
        in its first round; ECO2's whole sign-off passes the RTL check and the
        gate-level bench, and our proof of the edited netlist is EQUIVALENT
 
