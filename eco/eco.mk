@@ -176,9 +176,10 @@ eco-clocks: $(ECO_CLOCK_REPORTS) $(CLOCK_REPORTS) flow/clock_compare.py
 	  $(foreach r,$(ECO_CLOCK_REPORTS),$(subst $(ECO_REPORTS),$(REPORTS),$(r)):$(r)) > $(ECO_REPORTS)/clock_compare.txt; \
 	  status=$$?; grep -E '^FAIL|clock comparison' $(ECO_REPORTS)/clock_compare.txt; exit $$status
 
-# The floorplan rules on the edited layout.
+# The floorplan rules on the edited layout. Its utilization is reported only, since the
+# target is that of the placement before the clock tree.
 eco-floorplan: $(ECO_FINAL).def flow/check_floorplan.py
-	$(PYTHON) flow/check_floorplan.py $(ECO_FINAL).def
+	$(PYTHON) flow/check_floorplan.py --routed $(ECO_FINAL).def
 
 .PHONY: eco-scan-chains eco-clocks eco-floorplan
 

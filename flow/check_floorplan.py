@@ -200,6 +200,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_file')
     parser.add_argument('--settings', default=os.path.join(os.path.dirname(__file__), 'settings.mk'))
+    parser.add_argument('--routed', action='store_true',
+                        help='a routed layout: utilization is reported, since its target holds before the tree')
     arguments = parser.parse_args()
     report = Report()
 
@@ -244,10 +246,14 @@ def main():
     utilization = cell_area / placeable
     target = float(settings['TARGET_UTILIZATION'])
     tolerance = float(settings['UTILIZATION_TOLERANCE'])
-    report.check('utilization', abs(utilization - target) <= tolerance,
-                 f'{100 * utilization:.1f} % of {placeable / 1e6:.3f} mm2 placeable '
-                 f'(core {core_area / 1e6:.3f}, SRAMs {macro_area / 1e6:.3f}, halos {halo_area / 1e6:.3f}), '
-                 f'target {100 * target:.0f} +- {100 * tolerance:.0f} %')
+    figure = (f'{100 * utilization:.1f} % of {placeable / 1e6:.3f} mm2 placeable '
+              f'(core {core_area / 1e6:.3f}, SRAMs {macro_area / 1e6:.3f}, halos {halo_area / 1e6:.3f}), '
+              f'target {100 * target:.0f} +- {100 * tolerance:.0f} %')
+    # The target holds for the repaired placement; a routed layout adds the tree and repair.
+    if arguments.routed:
+        print(f'NOT JUDGED  utilization of a routed layout: {figure}')
+    else:
+        report.check('utilization', abs(utilization - target) <= tolerance, figure)
     width_um, height_um = die[2] - die[0], die[3] - die[1]
     report.check('outline', True, f'die {width_um:.1f} x {height_um:.1f} um, aspect {width_um / height_um:.3f}, '
                  f'{width_um * height_um / 1e6:.3f} mm2')
