@@ -434,3 +434,13 @@ flow's own reports are the source until the sign-off row.
      - SIGNOFF FAIL: 27 passed; equiv undecided on one multiplier,
        ``nets_rerouted`` 1,191 of 313
      - as ECO2
+   * - S7
+     - ``1d4fe22``, clean checkout, both configurations, recorded
+     - whole sign-off of R30 and of ECO2
+     - R30: +0.398 / +0.746 / +1.056; ECO2: +0.103 (worst)
+     - 0
+     - +0.123 (ff), both
+     - none
+     - ``sfb`` SIGNOFF PASS, 30 checks; ``sfb_eco1`` SIGNOFF OPEN, 28 checks,
+       equiv (tool row) and ``nets_rerouted`` open
+     - R30; ECO2
