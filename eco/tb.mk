@@ -55,3 +55,30 @@ $(ECO_XCHECK_BENCH) $(ECO_XCHECK_LIST) &: tb/xcheck/sfb_xcheck_tb.sv tb/xcheck/s
 	patch -d $(ECO_DIR)/xcheck -p0 --no-backup-if-mismatch --quiet < eco/xcheck.patch
 	sed 's|^tb/xcheck/sfb_xcheck_tb.sv$$|$(ECO_XCHECK_BENCH)|' tb/xcheck/sfb_xcheck.f > $(ECO_XCHECK_LIST)
 	grep -qxF '$(ECO_XCHECK_BENCH)' $(ECO_XCHECK_LIST)
+
+# The WOLA unit bench of revision 1 drives tx_inhibit directly, so it can set and clear in
+# consecutive frames, which a ring write cannot. Its copy and file list stand in a folder of
+# their own under the released names, and the released unit rule runs them there.
+ECO_UNIT_DIR = $(ECO_DIR)/unit
+ECO_WOLA_BENCH = $(ECO_UNIT_DIR)/tb/unit/sfb_wola_tb.sv
+ECO_WOLA_LIST = $(ECO_UNIT_DIR)/tb/unit/sfb_wola.f
+ECO_WOLA_LOG = $(ECO_UNIT_DIR)/logs/unit_sfb_wola.log
+
+$(ECO_WOLA_BENCH) $(ECO_WOLA_LIST) &: tb/unit/sfb_wola_tb.sv tb/unit/sfb_wola.f eco/wola_tb.patch
+	rm -rf $(ECO_UNIT_DIR)/tb
+	@mkdir -p $(ECO_UNIT_DIR)/tb/unit
+	cp tb/unit/sfb_wola_tb.sv $(ECO_UNIT_DIR)/tb/unit/
+	patch -d $(ECO_UNIT_DIR) -p0 --no-backup-if-mismatch --quiet < eco/wola_tb.patch
+	sed -e 's|^rtl/|$(abspath $(ECO_DIR))/rtl/|' -e 's|^tb/unit/|$(abspath $(ECO_UNIT_DIR))/tb/unit/|' \
+	  tb/unit/sfb_wola.f > $(ECO_WOLA_LIST)
+	grep -qxF '$(abspath $(ECO_DIR))/rtl/sfb_wola.sv' $(ECO_WOLA_LIST)
+	grep -qxF '$(abspath $(ECO_WOLA_BENCH))' $(ECO_WOLA_LIST)
+	! grep -qE '^(rtl|tb)/' $(ECO_WOLA_LIST)
+
+eco-unit-wola: $(ECO_WOLA_BENCH) $(ECO_WOLA_LIST) $(ECO_DIR)/rtl/.patched
+	@rm -f $(ECO_WOLA_LOG)
+	@$(MAKE) --no-print-directory -C $(ECO_UNIT_DIR) -f $(CURDIR)/tools/sim.mk unit-sfb_wola \
+	  BUILD=. UNIT_SEED=$(UNIT_SEED)
+	@grep -q 'UNIT PASS' $(ECO_WOLA_LOG) || { echo "FAIL WOLA unit bench of revision 1"; exit 1; }
+
+.PHONY: eco-unit-wola
