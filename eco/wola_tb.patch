@@ -63,8 +63,8 @@
    task automatic check_outputs(bit was_run);
 +    check_samples(was_run);
 +    if (tx_blank !== frame_blanked) begin
-+      report($sformatf("tx_blank %b with frame %0d at the output, expected %b", tx_blank,
-+                       checked / 32, frame_blanked));
++      report($sformatf("tx_blank %b after %0d samples, expected %b", tx_blank, checked,
++                       frame_blanked));
 +    end
 +  endtask
 +
