@@ -224,3 +224,98 @@ so the fifth-edge case of the crossing is never reached in simulation without de
 coverage, mutant, four-state and gate-level runs have not been repeated with the new steps.
 The bench took 35 s in a first sign-off run while two simulator builds shared the machine,
 and 27 s alone, so its 40 s budget is tight when the machine is loaded.
+
+WOLA unit bench
+---------------
+
+The WOLA unit bench of revision 1 drives ``tx_inhibit`` directly, so it reaches the cases
+that a ring write cannot, sets and clears in consecutive frames among them. It is a patch on
+the released unit bench, ``eco/wola_tb.patch``. ``make eco-unit-wola`` copies the bench and
+its file list to ``build/eco1/unit``, applies the patch, points the list at the patched RTL
+and the patched bench, and runs the released unit rule there. It passes only on the bench's
+``UNIT PASS`` with exit status 0, and ``make check`` runs it after ``eco-xsim``.
+
+The bench keeps every released check. A frame is blanked when ``tx_inhibit`` was 1 in the
+cycle before its sample 0 appears at the output. Every sample of a blanked frame must be 0,
+every other sample must equal the overlap-add sum, and ``if_valid``, ``if_frame`` and the
+latency are checked as before. ``tx_blank`` is compared in every checked cycle with the
+blanking of the last sample 0 at the output. The bench also keeps a plan of the blanked
+frames, worked out by hand, and reports a frame whose decision differs from it. It refuses a
+change of the blanking beside a sample that is 0 in the reference, since such a sample could
+hide blanking that is one sample off.
+
+Sample 0 of frame t is loaded into the output register at the clock edge of input pair
+(t, 8). The 48 frames of the released stream carry these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Changes (frame, pair)
+     - Blanked
+   * - at the pair that becomes sample 0, and one cycle either side
+     - set (6, 0), clear (7, 31), set (9, 1), clear (10, 0)
+     - 6, 7 and 9
+   * - one cycle ahead of the load of sample 0, at it and one cycle after it
+     - set (11, 7), clear (12, 8), set (15, 8), clear (16, 9), set (19, 9), clear (20, 9),
+       set (22, 7), clear (23, 7), set (25, 8), clear (26, 7)
+     - 11, 15, 16, 20, 22 and 25
+   * - set and clear in consecutive output frames
+     - set (41, 8), clear (42, 8), set (43, 9), clear (44, 9), and the pairs above
+     - 41 and 44
+   * - set and clear inside one output frame
+     - set (28, 9), clear (29, 8)
+     - none
+   * - ``run`` low for 6 cycles before the load of sample 0
+     - cleared during the wait (31), set and cleared during it (33), set in the first cycle
+       after it (34), set during it (38)
+     - 30, 34, 38 and 39
+   * - left set at the end, then a core reset
+     - set (46, 0)
+     - 46 and 47
+
+A change at the pair that becomes sample 0 comes 8 cycles ahead of the decision, so all
+three positions around it blank the same frame. A change in the cycle of the load or one
+cycle ahead of it applies to that frame, and one a cycle later applies from the next. For the
+reset, ``rst_n`` falls while ``tx_inhibit`` and ``tx_blank`` are 1, and ``tx_inhibit`` stays 1
+until ``rst_n`` rises, so only the WOLA's own reset can clear the blanking. ``tx_blank`` must
+be 0 within 1 ns. The whole stream then plays again from frame 0 with ``tx_inhibit`` low and
+must be unblanked.
+
+To see the check fail, we ran it on a scratch copy of the patched ``sfb_wola.sv`` in the build
+folder, restored afterwards by applying the RTL patch again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - WOLA
+     - Result
+   * - patched RTL, ``UNIT_SEED`` 1, 2 and 3
+     - ``17 frames blanked, 25 changes of the blanking``, ``0 errors``, ``UNIT PASS``
+   * - output data blanked by ``blank_q`` (one sample late)
+     - 25 errors, ``UNIT FAIL``, exit 2
+   * - ``blank_frame`` ignores ``stage_first`` (follows ``tx_inhibit`` in every sample)
+     - 522 errors, ``UNIT FAIL``, exit 2
+   * - ``blank_q`` kept through the reset
+     - 35 errors, ``UNIT FAIL``, exit 2
+
+With the one-sample-late copy each error is sample 0 of a frame where the blanking changes,
+one for each of the 25 changes::
+
+   2250000: frame 6 sample 0: got (-11577, -8995), expected (0, 0)
+   2890000: frame 8 sample 0: got (0, 0), expected (15236, -5092)
+
+The copy that ignores ``stage_first`` blanks from the middle of a frame and fails both the
+sample and the ``tx_blank`` checks::
+
+   2180000: frame 5 sample 25: got (0, 0), expected (5475, -13556)
+   2180000: tx_blank 1 after 185 samples, expected 0
+
+The copy without the reset of ``blank_q`` fails ``tx_blank`` in reset (``tx_blank 1 if_valid 0
+in reset``) and after it, and reads X before the first sample 0 of the first run.
+
+Still unchecked: the bench runs one overlap factor (6) and the spectra of one bench seed. The
+changes are placed on input pairs, so the plan assumes that no wait falls between pair (t, 0)
+and the load of its sample 0 other than the ones it makes. A wait within a clock switch and
+the ring's timing of a write are outside the unit and remain with the top-level bench. The
+coverage, mutant, four-state and gate-level runs do not include this bench.
