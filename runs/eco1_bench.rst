@@ -266,9 +266,10 @@ Sample 0 of frame t is loaded into the output register at the clock edge of inpu
    * - set and clear inside one output frame
      - set (28, 9), clear (29, 8)
      - none
-   * - ``run`` low for 6 cycles before the load of sample 0
-     - cleared during the wait (31), set and cleared during it (33), set in the first cycle
-       after it (34), set during it (38)
+   * - ``run`` low for 6 cycles before the load of sample 0 of frames 31, 33, 34 and 38
+     - set (30, 8) and cleared during the wait of 31, set and cleared during the wait of 33,
+       set (34, 8) in the first cycle after the wait and clear (35, 8), set during the wait
+       of 38 and clear (39, 9)
      - 30, 34, 38 and 39
    * - left set at the end, then a core reset
      - set (46, 0)
@@ -308,11 +309,14 @@ one for each of the 25 changes::
 The copy that ignores ``stage_first`` blanks from the middle of a frame and fails both the
 sample and the ``tx_blank`` checks::
 
-   2180000: frame 5 sample 25: got (0, 0), expected (5475, -13556)
-   2180000: tx_blank 1 after 185 samples, expected 0
+   2170000: frame 5 sample 24: got (0, 0), expected (9706, 7744)
+   2170000: tx_blank 1 after 185 samples, expected 0
 
-The copy without the reset of ``blank_q`` fails ``tx_blank`` in reset (``tx_blank 1 if_valid 0
-in reset``) and after it, and reads X before the first sample 0 of the first run.
+The copy without the reset of ``blank_q`` reads X on ``tx_blank`` before the first sample 0
+of the first run, and after the reset it keeps 1::
+
+   16212000: tx_blank 1 if_valid 0 in reset
+   16260000: tx_blank 1 after 0 samples, expected 0
 
 Still unchecked: the bench runs one overlap factor (6) and the spectra of one bench seed. The
 changes are placed on input pairs, so the plan assumes that no wait falls between pair (t, 0)
