@@ -55,7 +55,7 @@ export ECO_AREA_PER_PERIOD ?= 30
 # The second step mends the routed edit on its extracted wires, up to this setup slack at
 # the edit's endpoints, in at most this many rounds.
 export ECO1_SETUP_AIM ?= 0.1
-export ECO1_TIMING_ROUNDS ?= 2
+export ECO1_TIMING_ROUNDS ?= 3
 
 $(ECO_EDITS): $(ECO_START).def $(ECO_NETLIST) flow/eco_derive.py
 	@mkdir -p $(ECO_REPORTS)
@@ -63,7 +63,7 @@ $(ECO_EDITS): $(ECO_START).def $(ECO_NETLIST) flow/eco_derive.py
 	  --edits $@.new --report $(ECO_REPORTS)/derive.rpt --solver "$(SAT_RUN)" --work $(ECO_DIR)/derive
 	mv $@.new $@
 
-KEY_FILES_eco1 = flow/eco1.tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(ECO_START).def $(ECO_EDITS) \
+KEY_FILES_eco1 = flow/eco1.tcl flow/eco_hold.tcl flow/open.tcl flow/npc_pairs.tcl flow/save.tcl flow/supplies.tcl $(ECO_START).def $(ECO_EDITS) \
   $(SDC_FILES)
 KEY_VARS_eco1 = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS SLEW_MARGIN CAP_MARGIN \
   ECO_SETUP_MARGIN ECO_AREA_PER_PERIOD
@@ -74,19 +74,19 @@ $(ECO_DIR)/1_edit.odb: $(BUILD)/keys/eco1.key
 	  REPORTS=$(ECO_REPORTS) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR_RUN) flow/eco1.tcl > $(BUILD)/logs/eco1.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco1.log; false; }
 
-$(ECO_DIR)/1_edit.cells: $(ECO_DIR)/1_edit.odb ;
+$(ECO_DIR)/1_edit.cells $(ECO_DIR)/1_edit.ways: $(ECO_DIR)/1_edit.odb ;
 
 # Second step: the routed edit is extracted, and the edit's own cells and nets are
 # mended where the extracted wires miss.
-KEY_FILES_eco1_timing = flow/eco1_timing.tcl flow/open.tcl flow/save.tcl flow/supplies.tcl $(ECO_DIR)/1_edit.odb \
-  $(ECO_DIR)/1_edit.cells $(SDC_FILES)
+KEY_FILES_eco1_timing = flow/eco1_timing.tcl flow/eco_hold.tcl flow/open.tcl flow/save.tcl flow/supplies.tcl \
+  $(ECO_DIR)/1_edit.odb $(ECO_DIR)/1_edit.cells $(ECO_DIR)/1_edit.ways $(SDC_FILES)
 KEY_VARS_eco1_timing = THREADS CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED FILL_CELLS SLEW_MARGIN \
   CAP_MARGIN ECO_AREA_PER_PERIOD ECO1_SETUP_AIM ECO1_TIMING_ROUNDS ECO_HOLD_MARGIN
 
 $(ECO_DIR)/2_timing.odb: $(BUILD)/keys/eco1_timing.key
 	@mkdir -p $(ECO_REPORTS) $(BUILD)/logs
 	STAGE=eco1_timing STEP=eco1_timing STAGE_INPUT=$(ECO_DIR)/1_edit.odb STAGE_OUTPUT=$(ECO_DIR)/2_timing \
-	  ECO_CELL_LIST=$(ECO_DIR)/1_edit.cells ECO_SPEF_DIR=$(ECO_DIR)/parasitics REPORTS=$(ECO_REPORTS) \
+	  ECO_CELL_LIST=$(ECO_DIR)/1_edit.cells ECO_WAY_LIST=$(ECO_DIR)/1_edit.ways ECO_SPEF_DIR=$(ECO_DIR)/parasitics REPORTS=$(ECO_REPORTS) \
 	  PNR_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/eco1_timing.tcl > $(BUILD)/logs/eco1_timing.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/logs/eco1_timing.log; false; }
 

@@ -148,8 +148,20 @@ foreach removal $eco_removals {
 
 # START PLACES
 
-# Each new cell starts at the mean place of the cells it joins, found by a few rounds of
-# averaging, since new cells also join one another.
+# Each new cell stands at the median place of the cells it joins, found in a few rounds,
+# since new cells also join one another. The median, not the mean, keeps a gate among most
+# of its signals: one far source, such as a control register across the die, does not draw
+# it away from the data that it gates (a mean placed the blanking mux of revision 1 halfway
+# to the register file, and its path missed by 0.1 ns).
+proc median {values} {
+  set sorted [lsort -integer $values]
+  set count [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2}]
+}
 set anchors [dict create]
 foreach entry $release_pins {
   lassign $entry iterm net_name
@@ -205,13 +217,8 @@ for {set round 0} {$round < 8} {incr round} {
       }
     }
     if {[llength $points] > 0} {
-      set x 0
-      set y 0
-      foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
-      }
-      dict set places [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+      dict set places [$inst getName] [list [median [lmap point $points {lindex $point 0}]] \
+                                         [median [lmap point $points {lindex $point 1}]]]
     }
   }
 }
@@ -453,8 +460,12 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+source flow/eco_hold.tcl
+lassign [hold_wires [dict values $touched] $new_insts] held ways
+puts "release nets held [llength $held], making way [llength $ways]"
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS)/eco1_drc.rpt -or_seed $::env(ROUTE_SEED)
+release_wires $held
 filler_placement $::env(FILL_CELLS)
 check_placement
 source flow/supplies.tcl
@@ -482,6 +493,7 @@ puts $report "cells added by repair $repair_cells"
 puts $report "release signals joined $reused"
 puts $report "fill cells removed and placed again $removed_fill"
 puts $report "nets rerouted [dict size $touched]"
+puts $report "release nets making way [llength $ways]"
 foreach entry $scan_report {
   puts $report [format "scan %s after %s, before %s" {*}$entry]
 }
@@ -496,6 +508,16 @@ close $report
 set list_file [open $::env(STAGE_OUTPUT).cells w]
 foreach inst $new_insts {
   puts $list_file [plain [$inst getName]]
+}
+close $list_file
+
+# The next step may repair the nets that made way, and counts them with the nets drawn.
+set list_file [open $::env(STAGE_OUTPUT).ways w]
+foreach net $ways {
+  puts $list_file "way [$net getName]"
+}
+dict for {name net} $touched {
+  puts $list_file "drawn [$net getName]"
 }
 close $list_file
 

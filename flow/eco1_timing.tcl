@@ -31,6 +31,22 @@ foreach name [dict keys $edit_cells] {
 }
 puts "edit cells [dict size $edit_cells]"
 
+# Release nets that made way for the edit's cells, in the first step or a round, may be
+# repaired as well, since their wires changed.
+set way_nets [dict create]
+set edit_nets [dict create]
+set list_file [open $::env(ECO_WAY_LIST)]
+foreach line [split [read $list_file] \n] {
+  if {![regexp {^(way|drawn) (\S+)$} $line -> kind name]} {
+    continue
+  }
+  if {$kind eq "way"} {
+    dict set way_nets $name 1
+  }
+  dict set edit_nets $name 1
+}
+close $list_file
+
 # Setup repair prices area low: the edit is small and the core has room.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 
@@ -87,6 +103,11 @@ proc hold_edit {} {
       }
     }
   }
+  foreach name [dict keys $::way_nets] {
+    if {[$::block findNet $name] ne "NULL"} {
+      dict set ::free_nets [plain $name] 1
+    }
+  }
   foreach name [dict keys $::free_nets] {
     unset_dont_touch [get_nets [escaped $name]]
   }
@@ -100,10 +121,12 @@ set report [open $::env(REPORTS)/eco1_timing.rpt w]
 puts $report [format "before: edit setup %.3f ns, hold %.3f ns; design setup %.3f ns, hold %.3f ns; limit violations %d" \
   $setup $hold [worst_slack -max] [worst_slack -min] [limits]]
 
+source flow/eco_hold.tcl
 set rerouted [dict create]
+set round_ways [dict create]
 for {set round 1} {$round <= $::env(ECO1_TIMING_ROUNDS)} {incr round} {
   lassign [edit_endpoints] setup hold
-  if {$setup >= $::env(ECO1_SETUP_AIM) && $hold >= $::env(ECO_HOLD_MARGIN)} {
+  if {$setup >= $::env(ECO1_SETUP_AIM) && $hold >= $::env(ECO_HOLD_MARGIN) && [limits] == 0} {
     puts "round $round: nothing to mend"
     break
   }
@@ -144,11 +167,13 @@ for {set round 1} {$round <= $::env(ECO1_TIMING_ROUNDS)} {incr round} {
   source flow/supplies.tcl
 
   set touched [dict create]
+  set changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       continue
     }
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -164,8 +189,15 @@ for {set round 1} {$round <= $::env(ECO1_TIMING_ROUNDS)} {incr round} {
   }
   puts "round $round: [dict size $touched] nets drawn again"
   global_route -end_incremental
+  lassign [hold_wires [dict values $touched] $changed_insts] held ways
+  foreach net $ways {
+    dict set round_ways [$net getName] 1
+    dict set way_nets [$net getName] 1
+  }
+  puts "round $round: release nets held [llength $held], making way [llength $ways]"
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS)/eco1_timing_drc.rpt -or_seed $::env(ROUTE_SEED)
+  release_wires $held
   filler_placement $::env(FILL_CELLS)
   check_placement
   source flow/supplies.tcl
@@ -190,6 +222,11 @@ lassign [edit_endpoints] setup hold
 puts $report [format "after: edit setup %.3f ns, hold %.3f ns; design setup %.3f ns, hold %.3f ns; limit violations %d" \
   $setup $hold [worst_slack -max] [worst_slack -min] [limits]]
 puts $report "nets drawn again [dict size $rerouted]"
+puts $report "release nets making way [dict size $round_ways]"
+foreach name [concat [dict keys $rerouted] [dict keys $round_ways]] {
+  dict set edit_nets $name 1
+}
+puts $report "nets drawn or making way in both steps [dict size $edit_nets]"
 puts $report "edit cells [dict size $edit_cells]"
 close $report
 
