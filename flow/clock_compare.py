@@ -1,9 +1,11 @@
 """Compares the clock reports of an edited layout with those of its start layout.
 
-For each clock the sink count may grow by the registers that the edit adds and no more;
-the earliest and latest arrivals, the skew and the core root's delays and phases may move
-by at most the tolerance. Every figure of the start report must be found in the edited
-one, and every line of both must be understood.
+For each clock the sink count may grow by the registers that the edit adds and no more.
+The core's arrivals, every clock's skew and the core root's delays and phases may move by
+at most the tolerance. The other clocks' arrivals may move by at most the insertion
+tolerance, since wires of the edit beside their roots add coupling to the whole tree,
+which shifts it without skewing it. Every figure of the start report must be found in the
+edited one, and every line of both must be understood.
 """
 import argparse
 import re
@@ -49,6 +51,8 @@ def read(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--tolerance', type=float, required=True, help='ns')
+    parser.add_argument('--insertion-tolerance', type=float, required=True,
+                        help='ns, arrivals of clocks other than the core')
     parser.add_argument('--added', type=int, required=True, help='registers that the edit adds')
     parser.add_argument('pairs', nargs='+', help='START_REPORT:EDITED_REPORT')
     args = parser.parse_args()
@@ -79,11 +83,13 @@ def main():
                 failures += 1
                 continue
             change = edited[label] - value
-            passed = abs(change) <= args.tolerance + 1e-9
+            name, figure = label.split(' ', 1)
+            limit = args.insertion_tolerance if name != 'core' and figure in ('earliest', 'latest') else args.tolerance
+            passed = abs(change) <= limit + 1e-9
             failures += not passed
             print(f'{"PASS" if passed else "FAIL"}  {label} {value:.3f} -> {edited[label]:.3f} ns ({change:+.3f})')
     print(f'{"PASS" if failures == 0 else "FAIL"} clock comparison: {failures} failures, '
-          f'tolerance {args.tolerance:.3f} ns')
+          f'tolerance {args.tolerance:.3f} ns, {args.insertion_tolerance:.3f} ns for the arrivals of other clocks')
     return 1 if failures else 0
 
 

@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ECO_EDITS)
+source flow/eco_hold.tcl
 global_route -start_incremental
 
 proc plain {name} {
@@ -376,7 +377,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set blockages [block_clock_wires $new_insts 30000]
 detailed_placement
+unblock $blockages
 
 # REPAIR
 
@@ -420,7 +423,9 @@ foreach inst [$block getInsts] {
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+set blockages [block_clock_wires $new_insts 30000]
 detailed_placement
+unblock $blockages
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -460,7 +465,6 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-source flow/eco_hold.tcl
 lassign [hold_wires [dict values $touched] $new_insts] held ways
 puts "release nets held [llength $held], making way [llength $ways]"
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \

@@ -103,13 +103,26 @@ proc hold_edit {} {
       }
     }
   }
-  foreach name [dict keys $::way_nets] {
-    if {[$::block findNet $name] ne "NULL"} {
-      dict set ::free_nets [plain $name] 1
-    }
-  }
   foreach name [dict keys $::free_nets] {
     unset_dont_touch [get_nets [escaped $name]]
+  }
+}
+
+# Nets that made way are free for slew and load repair alone: a timing repair would
+# redraw them as it likes.
+proc free_ways {} {
+  foreach name [dict keys $::way_nets] {
+    if {[$::block findNet $name] ne "NULL"} {
+      unset_dont_touch [get_nets [escaped [plain $name]]]
+    }
+  }
+}
+
+proc hold_ways {} {
+  foreach name [dict keys $::way_nets] {
+    if {[$::block findNet $name] ne "NULL" && ![dict exists $::free_nets [plain $name]]} {
+      set_dont_touch [get_nets [escaped [plain $name]]]
+    }
   }
 }
 
@@ -137,7 +150,9 @@ for {set round 1} {$round <= $::env(ECO1_TIMING_ROUNDS)} {incr round} {
   remove_fillers
   global_route -start_incremental
   hold_edit
+  free_ways
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  hold_ways
   repair_timing -setup -setup_margin $::env(ECO1_SETUP_AIM)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   unset_dont_touch [get_cells *]
@@ -152,15 +167,20 @@ for {set round 1} {$round <= $::env(ECO1_TIMING_ROUNDS)} {incr round} {
 
   # Only new and resized cells may move.
   set locked {}
+  set movable {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
         && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend movable $inst
     }
   }
+  set blockages [block_clock_wires $movable 30000]
   detailed_placement
+  unblock $blockages
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -195,9 +215,9 @@ for {set round 1} {$round <= $::env(ECO1_TIMING_ROUNDS)} {incr round} {
     dict set way_nets [$net getName] 1
   }
   puts "round $round: release nets held [llength $held], making way [llength $ways]"
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS)/eco1_timing_drc.rpt -or_seed $::env(ROUTE_SEED)
-  release_wires $held
+    release_wires $held
   filler_placement $::env(FILL_CELLS)
   check_placement
   source flow/supplies.tcl

@@ -1,7 +1,7 @@
 # Detailed routing moves the wires of any net in its way, so an edit on a routed layout
 # would redraw hundreds of release nets beside it. Every routed net that the edit does not
-# change is held as FIXED wiring while the edit routes. The few whose li1 or met1 wires
-# cross a new or moved cell are left free, since they can shut in that cell's pins.
+# change is held as FIXED wiring while the edit routes. The few signal nets whose li1 or
+# met1 wires cross a new or moved cell are left free, since they can shut in its pins.
 proc hold_wires {free_nets cells} {
   set block [ord::get_db_block]
   set free [dict create]
@@ -33,8 +33,9 @@ proc hold_wires {free_nets cells} {
         lappend near $box
       }
     }
+    # Clock wires are held in every case, since a moved clock wire shifts arrivals.
     set crosses 0
-    if {[llength $near] > 0} {
+    if {[llength $near] > 0 && [$net getSigType] ne "CLOCK"} {
       $shapes begin $wire
       while {!$crosses && [$shapes next $shape]} {
         if {[$shape isVia]} {
@@ -81,3 +82,46 @@ proc release_wires {held} {
     $net setWireType ROUTED
   }
 }
+
+# Held clock wires on li1 or met1 over a new cell can shut in its pins. While the edit's
+# cells are legalised, each such wire near them is a placement blockage, so that the
+# cells take sites clear of the clock tree.
+proc block_clock_wires {cells margin} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend regions [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set blockages {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {li1 met1}} {
+        continue
+      }
+      foreach region $regions {
+        lassign $region x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          break
+        }
+      }
+    }
+  }
+  return $blockages
+}
+
+proc unblock {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+
