@@ -396,8 +396,10 @@ modes, and the final layout).
        ``inhibit`` run (its second case) aims writes at 2, 1 and 0 cycles
        before sample 0 for a set and for a clear, and writes while waiting
        for a strobe and during a switch (bench record of revision 1). A set
-       and a clear in consecutive frames cannot be issued through the ring
-       and rest on the model's inhibit check
+       and a clear in consecutive frames cannot be issued through the ring;
+       the WOLA unit bench of revision 1 drives ``tx_inhibit`` directly and
+       checks them, with changes one cycle either side of the load of
+       sample 0
    * - E4
      - The derivation matched nets of the two netlists on random words
        alone. Its patch for the ring node's read data bit 4 held wherever
@@ -410,6 +412,33 @@ modes, and the final layout).
      - run ECO2 (``runs/eco2.rst``): on ECO1's patched synthesis the proof found the bit
        in its first round; ECO2's whole sign-off passes the RTL check and the
        gate-level bench, and our proof of the edited netlist is EQUIVALENT
+   * - E5
+     - The data's blanking gates took ``blank_now``, which includes the
+       load enable (``run`` and the last stage's valid). That enable comes
+       from the frame timing, 1.6 mm from the IF output registers, so the
+       edit's path into ``if_i`` and ``if_q`` ran through a 1 mm buffered
+       wire and met setup at ss in mode A by 0.03 ns in the flow and
+       0.10 ns at sign-off (run ECO2).
+     - minor
+     - Gate the data with ``blank_frame`` (``tx_inhibit`` at sample 0,
+       else ``blank_q``), which equals ``blank_now`` whenever the output
+       register loads, and let only ``blank_q`` take the enable. Place new
+       gates at the median, not the mean, of the cells they join, so that
+       a gate with one far input stays among its data.
+     - run ECO3: edit setup +0.194 ns at ss in mode A in the flow, against
+       +0.034 in ECO2
+   * - E6
+     - Detailed routing of the edit moved the wires of every net in its way:
+       1,191 nets differed from release 1.1 after ECO2, against the 313
+       that the edit draws, and the frozen goal on rerouted nets failed.
+     - minor
+     - Hold every release net as fixed wiring while the edit routes, but
+       for nets whose li1 or met1 wires cross a new or moved cell, which
+       make way; repair those too where their new wires miss a limit. Hold
+       clock wires in every case (freed, they moved ``pkt_clk`` arrivals by
+       22 ps), and keep the edit's cells off them while legalising. The
+       goal counts the nets drawn and the nets allowed to make way.
+     - run ECO3
 
 Cases that held:
 

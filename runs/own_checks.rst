@@ -42,6 +42,15 @@ Each of these checks was run once on an input that must fail.
      - S6's clock report at ss in mode A against a copy with the core's
        earliest arrival raised by 10 ps
      - ``FAIL core earliest 3.870 -> 3.880 ns (+0.010)``, exit 1
+   * - ``eco-clocks``, bound on the other clocks' arrivals
+     - ECO3's clock reports with the bound lowered from 30 to 15 ps
+       (``ECO_INSERTION_TOLERANCE=0.015``)
+     - ``FAIL pkt_clk latest 2.660 -> 2.685 ns (+0.025)`` and 7 more,
+       exit 1
+   * - ``eco-unit-wola`` (WOLA unit bench of revision 1)
+     - a copy of the patched WOLA that blanks with ``blank_q``, one sample
+       late (bench record of revision 1)
+     - 25 errors, ``UNIT FAIL``
 
 The exception check is the proof that the constraints' comments name: in the
 functional modes every scan-enable pin of the mux branch flops reads 0, and in
