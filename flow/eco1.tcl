@@ -152,8 +152,8 @@ foreach removal $eco_removals {
 # Each new cell stands at the median place of the cells it joins, found in a few rounds,
 # since new cells also join one another. The median, not the mean, keeps a gate among most
 # of its signals: one far source, such as a control register across the die, does not draw
-# it away from the data that it gates (a mean placed the blanking mux of revision 1 halfway
-# to the register file, and its path missed by 0.1 ns).
+# it away from the data that it gates (a mean placed the blanking mux of revision 1 about
+# 900 um from both ends of its critical path).
 proc median {values} {
   set sorted [lsort -integer $values]
   set count [llength $sorted]
