@@ -164,11 +164,47 @@ Own checks
 Whole sign-off
 --------------
 
-SIGNOFF_RESULT
+Run S8 (``make signoff`` on a clean checkout of ``30c4f8a``) rebuilt ECO3's
+layout exactly and judged it with ``signoff/sfb_eco1.toml``: 28 checks
+passed, among them frozen, the goals and slack in all three modes at ss, tt
+and ff (setup +0.156 ns, against +0.103 ns for ECO2, and hold +0.123 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal or check
+     - ECO2 (S7)
+     - ECO3 (S8)
+   * - ``cells_moved``, at most 0
+     - 0
+     - 0
+   * - ``cells_added``
+     - 129, at most 129
+     - 181, at most 181
+   * - ``nets_rerouted``
+     - 1,191, at most 313: fail
+     - 407, at most 581: pass
+   * - setup, worst of all modes and corners (ns)
+     - +0.103
+     - +0.156
+   * - hold at ff (ns)
+     - +0.123
+     - +0.123
+   * - equiv
+     - 14 registers undecided
+     - the same 14 registers undecided
+
+The equivalence check stays open (``tool:`` row in ``signoff/pending``): the
+patched synthesis changed with the RTL patch, and the check's solver still
+stops on the same 14 registers of ``u_wola.g_term[0].u_mult_q``. Our proofs
+of the edited netlist and of the patched synthesis against the patched RTL
+are EQUIVALENT. The pending row for ``nets_rerouted`` is removed.
 
 Not done
 --------
 
 - ``pkt_clk`` and ``ring_clk`` keep the coupling shift described above; no
   shield or spacing rule on clock trunks was found that the router closes.
-- Release 1.2 is not made while any revision 1 row stays open.
+- Release 1.2 is not made while the equivalence row stays open.
+- 581 is an upper bound: it counts every net that the edit draws and every
+  release net that it lets make way, while 407 changed.

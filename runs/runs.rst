@@ -444,3 +444,23 @@ flow's own reports are the source until the sign-off row.
      - ``sfb`` SIGNOFF PASS, 30 checks; ``sfb_eco1`` SIGNOFF OPEN, 28 checks,
        equiv (tool row) and ``nets_rerouted`` open
      - R30; ECO2
+   * - ECO3
+     - ``30c4f8a``, revision 1 made again on the release 1.1 database (R30)
+     - ``blank_frame`` RTL patch, median placement, edit routed with the
+       release's wiring held, repair on the extraction, fill, GDS, views
+     - +0.194 / +0.811 / +1.028
+     - 0
+     - +0.130 (ff)
+     - none
+     - 0 router violations, 0 antenna violations
+     - R30, 181 cells added, 3 removed
+   * - S8
+     - ``30c4f8a``, clean checkout, both configurations, recorded
+     - whole sign-off of R30 and of ECO3
+     - R30: +0.398 / +0.746 / +1.056; ECO3: +0.156 (worst)
+     - 0
+     - +0.123 (ff), both
+     - none
+     - ``sfb`` SIGNOFF PASS, 30 checks; ``sfb_eco1`` 28 checks passed,
+       goals pass (``nets_rerouted`` 407 of 581), equiv (tool row) open
+     - R30; ECO3
