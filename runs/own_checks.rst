@@ -307,6 +307,56 @@ the target does at both corners against the project's own slack, give
 ``FAIL mode_a setup ing_data[0]: 6.3751 ns against 6.6760 ns (4.51 % over 2.0 %)``
 and ``slack: 1 failures``. The spacing pair's plant script and check are described under Cell spacing below.
 
+Faults planted by revision 1's sign-off
+---------------------------------------
+
+Revision 1's sign-off configuration lists faults of its own, planted in the patched
+copy of the RTL in the build folder, which its bench reads. Its ``faults`` check plants
+each in a copy of the project and its build. With ``--only faults`` on the ECO3 build
+(run F1), the six that need no layout were each caught (6 of 6
+items, 67 s). The two release-only ones cannot run in a partial run, since a release
+run takes every check; a copy of the configuration with them marked as ordinary faults,
+run the same way and not committed, caught all eight (8 of 8 items, 134 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Result
+   * - ``inhibit_at_once``
+     - the WOLA blanks from the first loaded sample after a ``TX_CTRL`` write, not
+       from the next sample 0
+     - ``inhibit`` run of the bench: case ``inhibit_1`` sample 368 (frame 11, n 16)
+       reads 0 against -964 -502, BENCH FAIL
+   * - ``status_without_blank``
+     - ``STATUS[4]`` reads 0
+     - ``inhibit`` run of the bench: register 0x02 reads 0x00000002 against
+       0x00000012, BENCH FAIL
+   * - ``inhibit_kept_over_reset``
+     - ``TX_CTRL`` keeps ``INHIBIT`` through a core reset
+     - ``inhibit`` run of the bench: register 0x04 reads 0x00000001 against
+       0x00000000, BENCH FAIL
+   * - ``select_without_pause``
+     - release 1.1's switch fault, in the patched copy
+     - ``switch`` run of the bench: sample 500 differs from the model, BENCH FAIL
+   * - ``run_through_switch``
+     - release 1.1's switch fault, in the patched copy
+     - ``switch`` run of the bench: ``MISMATCH switch_output_quiet``, BENCH FAIL
+   * - ``unit_inhibit_at_once``
+     - as ``inhibit_at_once``
+     - ``make eco-unit-wola`` (file list written anew, so that it names the copy's
+       RTL): 522 errors, ``UNIT FAIL``
+   * - ``view_budget_raised`` (release)
+     - the edited layout's written mode A constraints give ``ing_data[0]`` an input
+       budget of 7.5 ns for 7.2
+     - ``make check-views`` on the edited layout's views: ``FAIL mode_a setup
+       ing_data[0]: 6.3647 ns against 6.6655 ns (4.51 % over 2.0 %)``, ``FAIL
+       check-views``
+   * - ``npc_pair`` (release)
+     - an and2_0 of the edited database swapped with the fillers beside an o21ai_0
+     - ``make check-spacing`` on the edited database: ``close pairs: 1``
+
 Cell spacing
 ------------
 
