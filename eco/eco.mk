@@ -188,6 +188,24 @@ eco-floorplan: $(ECO_FINAL).def flow/check_floorplan.py
 
 .PHONY: eco-scan-chains eco-clocks eco-floorplan
 
+# PICTURE
+
+# The edited layout with the cells that the edit added marked in red. The picture in the
+# README's revision 1 section is this one.
+ECO_PICTURE = $(ECO_REPORTS)/final_edit.png
+ECO_PICTURE_WIDTH ?= 800
+ECO_PICTURE_SKIP = sky130_fd_sc_hd__fill sky130_fd_sc_hd__decap sky130_ef_sc_hd__decap $(TAP_CELL)
+
+$(ECO_PICTURE): $(ECO_FINAL).def $(ECO_DIR)/2_timing.cells flow/eco_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco_picture.py --def $(ECO_FINAL).def $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) \
+	  --cells $(ECO_DIR)/2_timing.cells $(addprefix --skip-prefix ,$(ECO_PICTURE_SKIP)) \
+	  --width $(ECO_PICTURE_WIDTH) --out $@
+
+eco-picture: $(ECO_PICTURE)
+
+.PHONY: eco-picture
+
 # HAND-OFF VIEWS
 
 # The views of the edited layout are written and read back as the release's are, from
