@@ -464,3 +464,33 @@ flow's own reports are the source until the sign-off row.
      - ``sfb`` SIGNOFF PASS, 30 checks; ``sfb_eco1`` 28 checks passed,
        goals pass (``nets_rerouted`` 407 of 581), equiv (tool row) open
      - R30; ECO3
+   * - S8a
+     - S8's build, sources at ``5828a9d``, not recorded
+     - whole sign-off of ECO3 alone
+     - +0.156 / +0.746 / +1.051
+     - 0
+     - +0.123 (ff)
+     - none
+     - ``sfb_eco1`` SIGNOFF OPEN, 30 checks; equiv (tool row) open; faults
+       had nothing to judge
+     - ECO3
+   * - F1
+     - ``7746e93`` on the ECO3 build of the working folder
+     - ``--only faults`` of revision 1's configuration
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 6 of 6 faults caught; the two release-only ones caught in an
+       uncommitted copy (8 of 8)
+     - ECO3
+   * - S9
+     - ``71b47e0``, clean checkout, both configurations, recorded; release 1.2
+     - whole sign-off of R30 and of ECO3
+     - R30: +0.398 / +0.746 / +1.056; ECO3: +0.156 / +0.746 / +1.051
+     - 0
+     - +0.123 (ff), both
+     - none
+     - ``sfb`` SIGNOFF PASS, 30 checks; ``sfb_eco1`` SIGNOFF OPEN, 30 checks
+       with 6 of 6 faults, equiv (tool row) open
+     - R30; ECO3
