@@ -3,6 +3,13 @@
 SYNTH_TOOL = gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
+# The release's synthesis again, unchanged, writing beside its netlist the record of how
+# its operators were built (report_choices), and a revision's synthesis that builds its
+# operators after that record (synthesize -like). SYNTH_BUILD_RECORD names the record.
+SYNTH_RECORD_RUN = $(SYNTH_TOOL) tools/synth_choices.tcl
+SYNTH_FOLLOW_RUN = $(SYNTH_TOOL) tools/synth_like.tcl
+SYNTH_FOLLOW_SCRIPTS = tools/synth_choices.tcl tools/synth_like.tcl
+
 # The equivalence checker's SAT solver alone, which the derivation of an edit asks for
 # each changed register pin.
 SAT_RUN = eqcheck sat
