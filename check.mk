@@ -4,7 +4,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
-  check-clocks check-exceptions check-power-sources equiv scan-sim xsim eco-model-tests eco-signoff-function \
+  check-clocks check-exceptions check-power-sources equiv scan-sim xsim eco-model-tests eco-signoff-function eco-record \
   eco-equiv eco-layout eco-timing eco-signoff-early eco-scan-chains eco-scan-sim eco-xsim eco-unit-wola eco-clocks \
   eco-floorplan eco-switching-gate
 

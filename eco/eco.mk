@@ -22,19 +22,88 @@ $(ECO_DIR)/rtl/.patched: $(RTL) $(ECO_PATCHES)
 
 $(ECO_RTL): $(ECO_DIR)/rtl/.patched ;
 
-KEY_FILES_eco_synth = tools/synth.tcl $(ECO_RTL) $(SDC_FILES) $(SRAM_LIBS)
-KEY_VARS_eco_synth = $(SYNTH_VARS)
+# The release's build record. The release's synthesis is run again with its script,
+# settings and sources unchanged, and writes after the build the record of how it built
+# its operators and which polarity its registers took. Its netlist must equal the
+# release's byte for byte, or the record is not the release's and the step stops.
+ECO_RECORD_DIR = $(ECO_DIR)/release_synth
+ECO_BUILD_RECORD = $(ECO_RECORD_DIR)/build_record.txt
+
+KEY_FILES_eco_record = tools/synth.tcl $(SYNTH_FOLLOW_SCRIPTS) $(RTL) $(SDC_FILES) $(SRAM_LIBS)
+KEY_VARS_eco_record = $(SYNTH_VARS) THREADS
+
+$(ECO_BUILD_RECORD): $(BUILD)/keys/eco_record.key $(NETLIST)
+	@mkdir -p $(ECO_RECORD_DIR)/reports $(BUILD)/logs
+	rm -f $@ $(ECO_RECORD_DIR)/$(DESIGN).v
+	SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_THREADS=$(THREADS) SYNTH_REPORTS=$(ECO_RECORD_DIR)/reports SYNTH_NETLIST=$(ECO_RECORD_DIR)/$(DESIGN).v \
+	SYNTH_BUILD_RECORD=$@.new \
+	  $(SYNTH_RECORD_RUN) > $(BUILD)/logs/eco_record.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco_record.log; false; }
+	sha256sum $(NETLIST) $(ECO_RECORD_DIR)/$(DESIGN).v | tee $(ECO_RECORD_DIR)/netlists.sha256
+	@if cmp -s $(NETLIST) $(ECO_RECORD_DIR)/$(DESIGN).v; then \
+	  echo "PASS the rerun of the release's synthesis equals its netlist byte for byte"; \
+	else echo "FAIL the rerun of the release's synthesis differs from its netlist: its build record is not the release's"; \
+	  rm -f $@.new; exit 1; fi
+	@test -s $@.new || { echo "FAIL no build record written"; exit 1; }
+	mv $@.new $@
+
+eco-record: $(ECO_BUILD_RECORD)
+
+# The patched copy is synthesised by the release's script and settings. With
+# ECO_FOLLOW_RELEASE=1 it also builds its operators after the release's build record,
+# where they are the same and lead to the same registers and ports (run ECO4). Revision 1
+# as released (ECO3) is the edit from the patched synthesis without the record: the
+# record left the multiplier that the sign-off's proof cannot decide as it was, and its
+# edit moved part of the core clock tree by 12 ps (run ECO4).
+ECO_FOLLOW_RELEASE ?= 0
+ECO_SYNTH_RUN = $(if $(filter 1,$(ECO_FOLLOW_RELEASE)),$(SYNTH_FOLLOW_RUN),$(SYNTH_RUN))
+
+KEY_FILES_eco_synth = tools/synth.tcl $(ECO_RTL) $(SDC_FILES) $(SRAM_LIBS) \
+  $(if $(filter 1,$(ECO_FOLLOW_RELEASE)),$(SYNTH_FOLLOW_SCRIPTS) $(ECO_BUILD_RECORD))
+KEY_VARS_eco_synth = $(SYNTH_VARS) ECO_FOLLOW_RELEASE
 
 $(ECO_NETLIST): $(BUILD)/keys/eco_synth.key
 	@mkdir -p $(@D) $(ECO_REPORTS) $(BUILD)/logs
 	SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(FLOW_SDC) \
-	SYNTH_THREADS=$(THREADS) SYNTH_REPORTS=$(ECO_REPORTS) SYNTH_NETLIST=$@.new \
-	  $(SYNTH_RUN) > $(BUILD)/logs/eco_synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco_synth.log; false; }
+	SYNTH_THREADS=$(THREADS) SYNTH_REPORTS=$(ECO_REPORTS) SYNTH_NETLIST=$@.new SYNTH_BUILD_RECORD=$(ECO_BUILD_RECORD) \
+	  $(ECO_SYNTH_RUN) > $(BUILD)/logs/eco_synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/eco_synth.log; false; }
 	mv $@.new $@
 
 eco-synth: $(ECO_NETLIST)
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-record eco-synth
+
+# MULTIPLIER CONES
+
+# The WOLA multipliers of the release's synthesis and of the patched synthesis, compared
+# cone by cone at the stage where the operators become cells and in the netlists, to show
+# which multipliers the two builds make differently. The designs are read by Yosys as
+# generic cells and written as JSON for the comparison.
+ECO_CONE_DIR = $(ECO_DIR)/cones
+ECO_CONE_STAGES = cells.v $(DESIGN).v
+CONE_READ = yosys -q -p 'read_liberty -lib $(LIB_SLOW) $(SRAM_LIBS); read_verilog $(1); hierarchy -top $(DESIGN); write_json $(2)'
+
+$(ECO_CONE_DIR)/release_%.json: $(NETLIST)
+	@mkdir -p $(@D)
+	$(call CONE_READ,$(if $(filter $(DESIGN),$*),$(NETLIST),$(dir $(NETLIST))stages/$*.v),$@.new)
+	mv $@.new $@
+
+$(ECO_CONE_DIR)/patched_%.json: $(ECO_NETLIST)
+	@mkdir -p $(@D)
+	$(call CONE_READ,$(if $(filter $(DESIGN),$*),$(ECO_NETLIST),$(dir $(ECO_NETLIST))stages/$*.v),$@.new)
+	mv $@.new $@
+
+$(ECO_REPORTS)/multiplier_cones.txt: $(foreach s,$(basename $(ECO_CONE_STAGES)),$(ECO_CONE_DIR)/release_$(s).json \
+  $(ECO_CONE_DIR)/patched_$(s).json) flow/multiplier_cones.py
+	$(PYTHON) flow/multiplier_cones.py --show 'u_wola.g_term[0].u_mult_i' --show 'u_wola.g_term[5].u_mult_q' \
+	  $(foreach s,$(basename $(ECO_CONE_STAGES)),--stage $(s) $(ECO_CONE_DIR)/release_$(s).json $(ECO_CONE_DIR)/patched_$(s).json) \
+	  > $@.new
+	mv $@.new $@
+	grep -E '^(stage|first|no multiplier)' $@
+
+eco-cones: $(ECO_REPORTS)/multiplier_cones.txt
+
+.PHONY: eco-cones
 
 # EDIT
 
