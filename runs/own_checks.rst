@@ -51,6 +51,15 @@ Each of these checks was run once on an input that must fail.
      - a copy of the patched WOLA that blanks with ``blank_q``, one sample
        late (bench record of revision 1)
      - 25 errors, ``UNIT FAIL``
+   * - ``eco-record`` (netlist of the rerun against the release's)
+     - a copy of release 1.1's netlist with one space added, given as
+       ``NETLIST`` (run ECO4)
+     - ``FAIL the rerun of the release's synthesis differs from its netlist``,
+       no record written, exit 2
+   * - ``eco-cones`` (``flow/multiplier_cones.py``)
+     - a JSON design without the module ``sfb``; and release 1.1's stage
+       against itself
+     - ``no module sfb``, exit 1; ``0 built otherwise``
 
 The exception check is the proof that the constraints' comments name: in the
 functional modes every scan-enable pin of the mux branch flops reads 0, and in

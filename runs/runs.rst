@@ -494,3 +494,35 @@ flow's own reports are the source until the sign-off row.
      - ``sfb`` SIGNOFF PASS, 30 checks; ``sfb_eco1`` SIGNOFF OPEN, 30 checks
        with 6 of 6 faults, equiv (tool row) open
      - R30; ECO3
+   * - EQ1
+     - ``a908df1`` with the synthesis scripts of ``138b01b``, working folder
+     - ``--only equiv`` of revision 1: ECO3's layout against the patched
+       synthesis built after release 1.1's build record
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - equiv OPEN, the same 14 registers of ``u_wola.g_term[0].u_mult_q``,
+       948 s
+     - ECO3
+   * - ECO4
+     - ``49bd6c5``, ``ECO_FOLLOW_RELEASE=1``, on the release 1.1 database (R30)
+     - revision 1 derived from the patched synthesis after the build record,
+       ECO3's method, fill, GDS, views; not taken
+     - +0.239 / +0.810 / +1.031
+     - 0
+     - +0.130 (ff)
+     - none
+     - 0 router violations, 0 antenna violations; our clock comparison
+       fails by 11 to 12 ps at tt
+     - R30, 169 cells added, 3 removed
+   * - S10
+     - ``49bd6c5``, ``ECO_FOLLOW_RELEASE=1``, working folder, not recorded
+     - whole sign-off of ECO4
+     - +0.317 / +0.746 / +1.054
+     - 0
+     - +0.123 (ff)
+     - none
+     - ``sfb_eco1`` SIGNOFF OPEN, 31 checks passed, 6 of 6 faults; equiv
+       (tool row) open on the same 14 registers
+     - ECO4
