@@ -60,6 +60,13 @@ Each of these checks was run once on an input that must fail.
      - a JSON design without the module ``sfb``; and release 1.1's stage
        against itself
      - ``no module sfb``, exit 1; ``0 built otherwise``
+   * - ``eco-key-trials`` (``flow/key_trials.py`` and the count of followed
+       operators)
+     - a trial record with one field separator taken out of line 5; a trial
+       folder with an empty count; a log without the synthesis' count, read by
+       ``SYNTH_FOLLOWED`` (run KEY)
+     - ``unparsed line``, exit 1; ``no count of followed operators``, exit 1;
+       an empty count, which the target's test stops on
 
 The exception check is the proof that the constraints' comments name: in the
 functional modes every scan-enable pin of the mux branch flops reads 0, and in
