@@ -12,11 +12,11 @@ SYNTH_FOLLOW_SCRIPTS = tools/synth_choices.tcl tools/synth_like.tcl
 
 # Trials of the record's key (make eco-key-trials): the release's script on a trial's copy,
 # after a record and with the trial's options, writing the trial's own record. A trial
-# named *_content_names numbers the made-up names by what they compute. The count of
+# named *_names_by_content numbers the made-up names by what they compute. The count of
 # operators that followed the record is taken from the synthesis' note.
 SYNTH_TRIAL_RUN = $(SYNTH_TOOL) tools/synth_trial.tcl
 SYNTH_TRIAL_SCRIPTS = tools/synth_trial.tcl
-SYNTH_TRIAL_OPTION_content_names = -content_names
+SYNTH_TRIAL_OPTION_names_by_content = -content_names
 SYNTH_FOLLOWED = sed -n 's/.*\[FLOW-063\] \([0-9][0-9]*\) of \([0-9][0-9]*\) operators.*/\1 \2/p'
 
 # The equivalence checker's SAT solver alone, which the derivation of an edit asks for
