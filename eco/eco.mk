@@ -116,7 +116,7 @@ eco-cones: $(ECO_REPORTS)/multiplier_cones.txt
 # set to the patched ones, to show what the key alone decides; its multipliers are then
 # compared with the release's at the cells stage.
 ECO_KEY_DIR = $(ECO_DIR)/key_trials
-ECO_KEY_TRIALS = release release_content_names patched patched_content_names ring_only ring_register \
+ECO_KEY_TRIALS = release release_names_by_content patched patched_names_by_content ring_only ring_register \
   regfile_only wola_only no_if_i_gate no_if_q_gate no_gates regfile_hit regfile_hit_renamed \
   regfile_constant core_uncertainty rename_products rename_coef
 ECO_KEY_REKEYED = patched_rekeyed
@@ -132,7 +132,7 @@ define key_trial
 	SYNTH_SDC=$(ECO_KEY_DIR)/$(1)/constraints/$(notdir $(FLOW_SDC)) SYNTH_THREADS=$(THREADS) \
 	SYNTH_REPORTS=$(ECO_KEY_DIR)/$(1)/reports SYNTH_NETLIST=$(ECO_KEY_DIR)/$(1)/$(DESIGN).v \
 	SYNTH_BUILD_RECORD=$(2) SYNTH_TRIAL_RECORD=$(ECO_KEY_DIR)/$(1)/record.txt \
-	SYNTH_TRIAL_OPTIONS="$(if $(findstring content_names,$(1)),$(SYNTH_TRIAL_OPTION_content_names))" \
+	SYNTH_TRIAL_OPTIONS="$(if $(findstring names_by_content,$(1)),$(SYNTH_TRIAL_OPTION_names_by_content))" \
 	  $(SYNTH_TRIAL_RUN) > $(ECO_KEY_DIR)/$(1)/log 2>&1 || { tail -n 30 $(ECO_KEY_DIR)/$(1)/log; false; }
 	$(SYNTH_FOLLOWED) $(ECO_KEY_DIR)/$(1)/log > $(ECO_KEY_DIR)/$(1)/followed.txt
 	@test -s $(ECO_KEY_DIR)/$(1)/followed.txt || { echo "FAIL $(1): no count of followed operators"; false; }

@@ -39,9 +39,9 @@ WHOLE = None
 
 TRIALS = {
     "release": ("release", "the released sources", [], ""),
-    "release_content_names": ("release", "the released sources, made-up names by content", [], "content_names"),
+    "release_names_by_content": ("release", "the released sources, made-up names by content", [], "names_by_content"),
     "patched": ("patched", "revision 1's patch", [], ""),
-    "patched_content_names": ("patched", "revision 1's patch, made-up names by content", [], "content_names"),
+    "patched_names_by_content": ("patched", "revision 1's patch, made-up names by content", [], "names_by_content"),
     "ring_only": ("release", "the ring node's part alone (ID value)",
                   [("sfb_ring_node.sv", WHOLE, "patched")], ""),
     "ring_register": ("release", "one more ring-clock register, read back with CLK_SEL", [
