@@ -526,3 +526,27 @@ flow's own reports are the source until the sign-off row.
      - ``sfb_eco1`` SIGNOFF OPEN, 31 checks passed, 6 of 6 faults; equiv
        (tool row) open on the same 14 registers
      - ECO4
+   * - KEY
+     - ``839c351``, working folder, ``make eco-key-trials``
+     - 17 synthesis trials of the build record's key on copies of the
+       released and patched sources, and one diagnostic with the moved keys
+       set by hand; no layout
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - the patch follows 162 of 164 operators; one constant of the register
+       file moves the same two keys; with the keys set by hand 164 follow and
+       ``g_term[0].u_mult_q`` is still built in its twin's form
+     - none
+   * - EQ2
+     - ``d66dee3``, working folder with ECO3's build
+     - ``--only equiv`` of revision 1 as released (ECO3 against the patched
+       synthesis), the tool row tried again
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - equiv OPEN, the same 14 registers of ``u_wola.g_term[0].u_mult_q``,
+       1,268 s
+     - ECO3
