@@ -25,9 +25,8 @@ an operator and can't change its values, which of several covers with cells
 stood, and the polarities". It also says that a synthesis built after the
 record follows the operators "where they are the same and lead to the same
 registers and ports", and its note counts the others as "new, changed, or lead
-elsewhere". The
-manual does not name the fields. The reading below comes from the manual where
-it says so and from the trials everywhere else.
+elsewhere". The manual does not name the fields. The reading below comes from
+the manual where it says so and from the trials everywhere else.
 
 These are release 1.1's two lines for the half products of
 ``g_term[0].u_mult_q`` (lines 143 and 144 of
@@ -228,8 +227,8 @@ price class at 1/2. Some trials also move two lines of class 1/3, with 57
 inputs and 29 outputs, which are not half products. The shift follows these
 rules:
 
-- Any change in the logic of the core clock domain shifts it, even one that
-  shares no logic with the WOLA. Each half of the patch does (``regfile_only``,
+- Every change of logic in the core clock domain that was tried shifts it,
+  even one that shares no logic with the WOLA. Each half of the patch does (``regfile_only``,
   ``wola_only``), and so do a single decode register (``regfile_hit``) and a
   single constant of the register file's address decode
   (``regfile_constant``).
@@ -239,9 +238,9 @@ rules:
 - The blanking gates do not follow a pattern. With both gates, two operators
   move. With one gate or none, four move.
 
-So the key does not follow where the patch's text lies. It moves with the set
-of alike operators that the synthesis plans together, and that set rests on the
-logic of the whole core clock domain. For ``g_term[0].u_mult_q`` the set sits
+So the key does not follow where the patch's text lies. By the price field,
+it moves together with the set of alike operators that the synthesis plans
+together, and that set rests on the logic of the whole core clock domain. For ``g_term[0].u_mult_q`` the set sits
 at a tipping point: the multiplier shares its coefficient register with
 ``u_mult_i``, which carries the latest path of release 1.1's estimate (run
 ECO4).
@@ -278,9 +277,10 @@ follows the set that the synthesis plans it with, and not the record's line.
 The fix at that cause
 ---------------------
 
-The issue allows a setting of the tool that keeps the key, or a change of the
-patch's text that keeps its function and is aimed at the cause. Neither exists
-for this cause:
+Two fixes would leave release 1.1's synthesis and its outputs as they are: a
+setting of the synthesis that keeps the key, or a change of the patch's text
+that keeps its function and is aimed at the cause. Neither exists for this
+cause:
 
 - **Setting.** The manual's one setting for made-up names numbers them by
   content. It leaves the release's record as it was, keys included
@@ -288,8 +288,8 @@ for this cause:
   moves the same two keys (``patched_names_by_content``: 162). The manual names
   no setting that fixes the sets of alike operators or orders the record by
   content.
-- **Text.** The key moves with any change of logic in the core clock domain,
-  wherever it lies and whatever its names. A single constant is enough. The
+- **Text.** The key moved with every change of logic in the core clock domain
+  that was tried, wherever it lay and whatever its names. A single constant is enough. The
   patch's logic has to be in that domain: the TX_CTRL register sits in the
   register file, and the blanking sits at the IF output. Logic that the
   trials leave alone (on the ring clock) cannot carry revision 1's function.
@@ -322,15 +322,16 @@ and S9 (ECO3, release 1.2) and S10 (ECO4) stand.
 Result
 ------
 
-- Item 1: closed. Both key fields of the two lines changed. The second key
-  decides whether the synthesis follows an operator, and it moves with the set
-  of alike operators that the synthesis plans together. Any logic change in
-  the core clock domain, down to one constant, moves that set. This is a fault
-  of the synthesis tool against its manual, shown by ``regfile_constant``.
-- Item 2: open. At best 162 of 164 operators follow. No setting keeps the key,
-  no aimed text change exists, and a matching key would not give the release's
-  form.
-- Item 3: open. The equivalence row stays open on the same 14 registers of
-  ``g_term[0].u_mult_q``: attempt 1 (ECO2 to S9), attempt 2 (ECO4, EQ1, S10)
-  and attempt 3 (this record, EQ2). Revision 1 stays ECO3.
-- Item 4: no release 1.3 is made.
+- The key, read: both key fields of the two lines changed. The second key
+  decides whether the synthesis follows an operator, and it moves together
+  with the set of alike operators that the synthesis plans together. Every
+  logic change tried in the core clock domain, down to one constant, moves
+  that set. This is a fault of the synthesis tool against its manual, shown by
+  ``regfile_constant``.
+- The fix at that cause: not available. At best 162 of 164 operators follow.
+  No setting keeps the key, no aimed change of the text exists, and a
+  matching key would not give the release's form.
+- Sign-off: open. The equivalence row stays open on the same 14 registers of
+  ``g_term[0].u_mult_q`` after three attempts: the released pair (ECO2 to S9),
+  the synthesis after the record (ECO4, EQ1, S10), and this record with EQ2.
+  Revision 1 stays ECO3, and no release 1.3 is made.
