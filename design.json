@@ -103,6 +103,7 @@
       "+test=playout",
       "+test=errors",
       "+test=registers",
+      "+test=inhibit",
       "+test=loops",
       "+test=resets +reset=core",
       "+test=resets +reset=pkt",

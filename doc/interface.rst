@@ -12,10 +12,13 @@ Revisions
 
 Revision 0 is the block of release 1.1. Revision 1 adds the transmit
 inhibit: the register ``TX_CTRL``, bit 4 of ``STATUS`` and the revision in
-``ID``. It is made as an engineering change on the layout of release 1.1
-(plan, Revision 1), so ports, pins, outline and timing budgets are those of
-revision 0. Where this note gives a figure or behaviour without a revision,
-it holds for both.
+``ID``. It was made as an engineering change on the layout of release 1.1
+(plan, Revision 1) and shipped in release 1.2. Revision 2 has revision 1's
+function in its RTL, with ``ID[7:4]`` reading 2, and is synthesised and laid
+out anew (plan, Revision 2); it is released as 2.0. Ports, pins, outline and
+timing budgets are those of revision 0 in every revision. Where this note
+gives a figure or behaviour without a revision, it holds for all three, and
+what it gives for revision 1 holds for revision 2 too.
 
 Ports
 -----
@@ -288,7 +291,7 @@ latency section).
 Transmit inhibit
 ----------------
 
-Revision 1. While ``INHIBIT`` (``TX_CTRL[0]``) is applied, ``if_i`` and
+Revisions 1 and 2. While ``INHIBIT`` (``TX_CTRL[0]``) is applied, ``if_i`` and
 ``if_q`` are 0 in every sample, and ``if_valid`` and ``if_frame`` keep their
 timing. Everything behind the output runs as before: symbols are fetched and
 consumed, resampler loops, rotator phases and frame alignment go on, and
@@ -409,8 +412,9 @@ Registers
      - ``ID``
      - RO
      - ``0x5FB0_00xx``
-     - ``[3:0]`` overlap factor, ``[7:4]`` revision (0 or 1), ``[31:8]``
-       ``0x5FB000``; revision 1 at overlap 6 reads ``0x5FB0_0016``
+     - ``[3:0]`` overlap factor, ``[7:4]`` revision (0, 1 or 2), ``[31:8]``
+       ``0x5FB000``; at overlap 6 revision 1 reads ``0x5FB0_0016`` and
+       revision 2 ``0x5FB0_0026``
    * - ``0x01``
      - ``CLK_SEL``
      - RW
@@ -422,7 +426,7 @@ Registers
      - RO
      - ``0x8``
      - ``[0]`` source in use, ``[1]`` running, ``[2]`` switch in progress,
-       ``[3]`` waiting for a strobe, ``[4]`` output blanked (revision 1;
+       ``[3]`` waiting for a strobe, ``[4]`` output blanked (revisions 1 and 2;
        reads 0 in revision 0)
    * - ``0x03``
      - ``LOOP``
@@ -435,7 +439,7 @@ Registers
      - ``TX_CTRL``
      - RW
      - 0
-     - ``[0]`` ``INHIBIT``; revision 1 only (an unmapped address in
+     - ``[0]`` ``INHIBIT``; revisions 1 and 2 (an unmapped address in
        revision 0); reset by ``core_rst_n``
    * - ``0x08``
      - ``CNT_FULL``

@@ -513,9 +513,42 @@ class RunResult(NamedTuple):
     counters: dict
     carriers: list
     trace: Optional[list] = None
+    blanked: Optional[list] = None
 
 
-def run(config, packets, frames, available=None, wola="history", trace=False):
+# TRANSMIT INHIBIT
+
+def write_sample(offset):
+    """First output sample whose preceding cycle holds a TX_CTRL write executed ``offset``
+    core cycles after output sample 0 appeared, while the output runs without a pause."""
+    return offset + 2
+
+
+def blanked_frames(inhibit, frames):
+    """Frames blanked by the inhibit.
+
+    ``inhibit`` lists (sample, value): from the cycle before output sample ``sample`` on,
+    TX_CTRL holds ``value``. A write made while the data path waits counts at the first
+    sample 0 after the wait. A frame is blanked when the register holds 1 in the cycle
+    before its sample 0.
+    """
+    changes = sorted(inhibit, key=lambda change: change[0])
+    blanked = []
+    value = 0
+    index = 0
+    for frame in range(frames):
+        while index < len(changes) and changes[index][0] <= HOP * frame:
+            value = changes[index][1] & 1
+            index += 1
+        blanked.append(bool(value))
+    return blanked
+
+
+def apply_inhibit(output, blanked):
+    return [(0, 0) if blanked[index // HOP] else sample for index, sample in enumerate(output)]
+
+
+def run(config, packets, frames, available=None, wola="history", trace=False, inhibit=()):
     """Run the data path for ``frames`` frames.
 
     The model works frame by frame and has no notion of clock cycles or
@@ -533,9 +566,10 @@ def run(config, packets, frames, available=None, wola="history", trace=False):
     default is frame 0 for a plain list.  ``wola`` selects "history" (the
     memory scheme of the hardware) or "direct".  With ``trace`` set, the
     result also holds per frame a dict with the carrier samples, the IFFT
-    input and output.
+    input and output.  ``inhibit`` lists TX_CTRL changes as ``blanked_frames`` takes them;
+    blanking zeroes the output alone and leaves every state behind it as it was.
 
-    Returns ``RunResult(output, counters, carriers, trace)``.  output is a
+    Returns ``RunResult(output, counters, carriers, trace, blanked)``.  output is a
     list of 32 * frames (i, q) ints in order, counters a dict of the CNT_*
     registers and carriers a list of 32 ``CarrierState``.  For example::
 
@@ -582,4 +616,5 @@ def run(config, packets, frames, available=None, wola="history", trace=False):
         if trace:
             frames_trace.append({"samples": samples, "ifft_in": spectrum_in, "ifft_out": spectrum})
 
-    return RunResult(output, counters, carriers, frames_trace)
+    blanked = blanked_frames(inhibit, frames)
+    return RunResult(apply_inhibit(output, blanked), counters, carriers, frames_trace, blanked)

@@ -17,7 +17,7 @@ import sfb_model as model  # noqa: E402
 
 RTL = MODEL.parent / "rtl"
 
-FAULTS = ("tables", "rom", "slot", "zeroing", "parity", "packets", "fetch", "loop", "run")
+FAULTS = ("tables", "rom", "slot", "zeroing", "parity", "packets", "fetch", "loop", "run", "inhibit")
 
 
 # TABLES
@@ -356,6 +356,45 @@ def check_run(faults):
 
 # MAIN
 
+def check_inhibit(faults):
+    misses = []
+    config = model.Config()
+    config.set_carrier(2, mod=1, bin=9, rate=model.RATE_MAX, fine=0x1357)
+    rng = np.random.default_rng(5)
+    words = [model.make_header(2, 0)] + [int(value) for value in rng.integers(0, 1 << 32, size=40)]
+    frames = 12
+    plain = model.run(config, [words], frames)
+    starts = [model.HOP * frame for frame in range(frames)]
+
+    # writes two cycles, one cycle and no cycle ahead of a sample 0, a set and clear in
+    # consecutive frames, and a write while the data path waits
+    plans = (
+        ([(model.write_sample(starts[3] - 2), 1)], {3, 4, 5, 6, 7, 8, 9, 10, 11}),
+        ([(model.write_sample(starts[3] - 1), 1)], {4, 5, 6, 7, 8, 9, 10, 11}),
+        ([(model.write_sample(starts[3]), 1)], {4, 5, 6, 7, 8, 9, 10, 11}),
+        ([(model.write_sample(starts[2] - 2), 1), (model.write_sample(starts[3] - 2), 0)], {2}),
+        ([(model.write_sample(starts[2] - 5), 1), (model.write_sample(starts[5] - 1), 0)], {2, 3, 4, 5}),
+        ([(0, 1), (model.write_sample(starts[1] + 7), 0)], {0, 1}),
+    )
+    for inhibit, want in plans:
+        if "inhibit" in faults:
+            inhibit = [(sample - 1, value) for sample, value in inhibit]
+        result = model.run(config, [words], frames, inhibit=inhibit)
+        got = {frame for frame, blank in enumerate(result.blanked) if blank}
+        if got != want:
+            misses.append(f"inhibit {inhibit}: frames {sorted(got)} blanked, expected {sorted(want)}")
+        for index, sample in enumerate(result.output):
+            expected = (0, 0) if index // model.HOP in want else plain.output[index]
+            if sample != expected:
+                misses.append(f"inhibit {inhibit}: sample {index} is {sample}, expected {expected}")
+                break
+        if result.counters != plain.counters or result.carriers != plain.carriers:
+            misses.append(f"inhibit {inhibit}: state behind the output changed")
+    if not any(plain.output[start:start + model.HOP] != [(0, 0)] * model.HOP for start in starts[2:6]):
+        misses.append("the unblanked frames are silent, so blanking shows nothing")
+    return misses
+
+
 CHECKS = (
     ("tables", check_tables),
     ("roms", check_roms),
@@ -365,6 +404,7 @@ CHECKS = (
     ("fetch", check_fetch),
     ("loop", check_loop),
     ("run", check_run),
+    ("inhibit", check_inhibit),
 )
 
 

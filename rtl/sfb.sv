@@ -76,6 +76,8 @@ module sfb #(
   logic       run;
   logic [4:0] slot;
   logic [3:0] status;
+  logic       tx_inhibit;
+  logic       tx_blank;
   logic       ev_align;
   logic       clk_sel;
 
@@ -166,7 +168,8 @@ module sfb #(
     .loop_kt      (loop_kt),
     .fill_en      (fill_en),
     .ts_en        (ts_en),
-    .status       (status),
+    .status       ({tx_blank, status}),
+    .tx_inhibit   (tx_inhibit),
     .state_index  (state_index),
     .state_fill   (state_fill),
     .state_ts_err (state_ts_err),
@@ -388,6 +391,8 @@ module sfb #(
     .pair_lo_q  (pair_lo_q),
     .pair_hi_i  (pair_hi_i),
     .pair_hi_q  (pair_hi_q),
+    .tx_inhibit (tx_inhibit),
+    .tx_blank   (tx_blank),
     .if_i       (if_i),
     .if_q       (if_q),
     .if_valid   (if_valid),

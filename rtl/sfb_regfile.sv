@@ -25,7 +25,8 @@ module sfb_regfile (
   output logic         fill_en,
   output logic         ts_en,
 
-  input  logic [3:0]   status,
+  input  logic [4:0]   status,
+  output logic         tx_inhibit,
   output logic [4:0]   state_index,
   input  logic [6:0]   state_fill,
   input  logic [15:0]  state_ts_err,
@@ -40,6 +41,7 @@ module sfb_regfile (
 
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_LOOP   = 8'h03;
+  localparam logic [7:0] ADDR_TX_CTRL = 8'h04;
   localparam logic [7:0] ADDR_COUNT  = 8'h08;  // six counters from here
   localparam logic [2:0] PAGE_CFG    = 3'd2;   // 0x40 + c
   localparam logic [2:0] PAGE_RATE   = 3'd3;   // 0x60 + c
@@ -118,6 +120,7 @@ module sfb_regfile (
   logic [2:0]  count_index;
   logic        hit_status_q;
   logic        hit_loop_q;
+  logic        hit_tx_q;
   logic        hit_count_q;
   logic        hit_cfg_q;
   logic        hit_rate_q;
@@ -139,6 +142,7 @@ module sfb_regfile (
     if (access_q) begin
       hit_status_q   <= access_addr_q == ADDR_STATUS;
       hit_loop_q     <= access_addr_q == ADDR_LOOP;
+      hit_tx_q       <= access_addr_q == ADDR_TX_CTRL;
       hit_count_q    <= access_addr_q >= ADDR_COUNT && access_addr_q < ADDR_COUNT + 8'(COUNTERS);
       hit_cfg_q      <= page == PAGE_CFG;
       hit_rate_q     <= page == PAGE_RATE;
@@ -150,8 +154,8 @@ module sfb_regfile (
   end
 
   assign read_only = hit_status_q || hit_state_q;
-  assign mapped    = hit_status_q || hit_loop_q || hit_count_q || hit_cfg_q || hit_rate_q ||
-                     hit_fine_q || hit_state_q;
+  assign mapped    = hit_status_q || hit_loop_q || hit_tx_q || hit_count_q || hit_cfg_q ||
+                     hit_rate_q || hit_fine_q || hit_state_q;
   assign write_ok  = execute_q && access_write_q && mapped && !read_only;
 
   // LOOP REGISTER
@@ -173,6 +177,17 @@ module sfb_regfile (
       loop_kt     <= access_wdata_q[23:20];
       fill_en     <= access_wdata_q[24];
       ts_en       <= access_wdata_q[25];
+    end
+  end
+
+  // TRANSMIT CONTROL
+
+  // INHIBIT is applied by the IF output at the next sample 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_inhibit <= 1'b0;
+    end else if (write_ok && hit_tx_q) begin
+      tx_inhibit <= access_wdata_q[0];
     end
   end
 
@@ -259,7 +274,7 @@ module sfb_regfile (
   always_comb begin
     read_value = 32'd0;
     if (hit_status_q) begin
-      read_value[3:0] = status;
+      read_value[4:0] = status;
     end
     if (hit_loop_q) begin
       read_value[5:0]   = fill_target;
@@ -269,6 +284,9 @@ module sfb_regfile (
       read_value[23:20] = loop_kt;
       read_value[24]    = fill_en;
       read_value[25]    = ts_en;
+    end
+    if (hit_tx_q) begin
+      read_value[0] = tx_inhibit;
     end
     if (hit_count_q) begin
       for (int i = 0; i < COUNTERS; i++) begin

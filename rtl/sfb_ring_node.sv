@@ -25,7 +25,8 @@ module sfb_ring_node #(
 
   localparam logic [7:0]  ADDR_ID      = 8'h00;
   localparam logic [7:0]  ADDR_CLK_SEL = 8'h01;
-  localparam logic [31:0] ID_VALUE     = 32'h5FB0_0000 | 32'(OVERLAP);
+  localparam int          REVISION     = 2;  // ID[7:4]: 0 in release 1.1, 1 in 1.2, 2 from 2.0
+  localparam logic [31:0] ID_VALUE     = 32'h5FB0_0000 | 32'(REVISION << 4) | 32'(OVERLAP);
 
   typedef enum logic [2:0] {
     IDLE,

@@ -15,6 +15,9 @@ module sfb_wola #(
   input  logic [13:0] pair_hi_i,
   input  logic [13:0] pair_hi_q,
 
+  input  logic        tx_inhibit,
+  output logic        tx_blank,
+
   output logic [15:0] if_i,
   output logic [15:0] if_q,
   output logic        if_valid,
@@ -235,6 +238,32 @@ module sfb_wola #(
     end
   end
 
+  // TRANSMIT INHIBIT
+
+  // The inhibit is taken with each sample 0 and held for the frame, so that a frame is blanked
+  // whole or not at all. The rest of the data path runs on unchanged.
+  // blank_frame is the blanking of a sample that loads: the inhibit at sample 0, else the
+  // frame's. It is a function of registers alone, not of the load enable, so the blanking
+  // gates of the data wait on no late signal; only blank_q takes the load condition.
+  logic load_sample;
+  logic blank_frame;
+  logic blank_now;
+  logic blank_q;
+
+  assign load_sample = run && stage_valid[4];
+  assign blank_frame = stage_first[4] ? tx_inhibit : blank_q;
+  assign blank_now   = load_sample ? blank_frame : blank_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_q <= 1'b0;
+    end else begin
+      blank_q <= blank_now;
+    end
+  end
+
+  assign tx_blank = blank_q;
+
   // IF OUTPUT REGISTER
 
   // This register runs on the ungated clock so that it can clear while run is low; it loads only
@@ -245,11 +274,11 @@ module sfb_wola #(
       if_frame <= 1'b0;
       if_i <= '0;
       if_q <= '0;
-    end else if (run && stage_valid[4]) begin
+    end else if (load_sample) begin
       if_valid <= 1'b1;
       if_frame <= stage_first[4];
-      if_i <= sample_i;
-      if_q <= sample_q;
+      if_i <= blank_frame ? '0 : sample_i;
+      if_q <= blank_frame ? '0 : sample_q;
     end else begin
       if_valid <= 1'b0;
       if_frame <= 1'b0;

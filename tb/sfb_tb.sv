@@ -11,6 +11,7 @@ module sfb_tb;
   localparam int MISMATCH_PRINT_LIMIT = 40;
   localparam int RING_TIMEOUT = 250;
   localparam int START_LATENCY = 112;
+  localparam int INHIBIT_LEAD = 68;
 
   // REGISTERS
 
@@ -18,6 +19,7 @@ module sfb_tb;
   localparam logic [7:0] ADDR_CLK_SEL = 8'h01;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_LOOP = 8'h03;
+  localparam logic [7:0] ADDR_TX_CTRL = 8'h04;
   localparam logic [7:0] ADDR_CNT_FULL = 8'h08;
   localparam logic [7:0] ADDR_CNT_BAD = 8'h09;
   localparam logic [7:0] ADDR_CNT_DISABLED = 8'h0A;
@@ -29,7 +31,7 @@ module sfb_tb;
   localparam logic [7:0] ADDR_FINE = 8'h80;
   localparam logic [7:0] ADDR_STATE = 8'hA0;
 
-  localparam logic [31:0] ID_VALUE = 32'h5FB0_0006;
+  localparam logic [31:0] ID_VALUE = 32'h5FB0_0026;
   localparam logic [31:0] LOOP_RESET = 32'h0000_0018;
 
   localparam logic [3:0] STATUS_SOURCE = 4'b0001;
@@ -55,6 +57,9 @@ module sfb_tb;
   localparam logic [7:0] OP_FIGURE = 8'h0E;
   localparam logic [7:0] OP_WAIT_FRAMES = 8'h0F;
   localparam logic [7:0] OP_SKIP = 8'h10;
+  localparam logic [7:0] OP_INHIBIT = 8'h11;
+  localparam logic [7:0] OP_INHIBIT_AIMED = 8'h12;
+  localparam logic [7:0] OP_INHIBIT_HELD = 8'h13;
 
   // PACKET WORD FLAGS
   localparam int W_LAST = 32;
@@ -290,7 +295,7 @@ module sfb_tb;
   task automatic load_case(input string name);
     string base;
     case_name = name;
-    base = {"tests/cases/", name};
+    base = {"build/eco1/tests/cases/", name};
     write_mem[0] = '1;
     word_mem[0] = '1;
     expected_mem[0] = '1;
@@ -309,6 +314,8 @@ module sfb_tb;
     expected_index = 0;
     skip_first = -1;
     skip_last = -2;
+    blank_starts.delete();
+    blank_values.delete();
     $display("%s: case %s, %0d register writes, %0d packet words, %0d samples, %0d steps",
              now(), name, write_count, word_count, expected_count, step_count);
   endtask
@@ -407,6 +414,22 @@ module sfb_tb;
   real output_start_ns = 0.0;
   real output_end_ns = 0.0;
 
+  // TX_CTRL changes that the bench places at run time. Each starts at the sample that the
+  // model's write_sample gives, and the case holds the unblanked samples.
+  int blank_starts [$];
+  bit blank_values [$];
+  int frame_sample = -1;
+  realtime frame_rise = 0.0;
+
+  function automatic bit blank_expected(input int sample);
+    bit value;
+    value = 1'b0;
+    for (int i = 0; i < blank_starts.size(); i++)
+      if (blank_starts[i] <= sample - sample % 32)
+        value = blank_values[i];
+    return value;
+  endfunction
+
   function automatic int out_frame();
     return out_samples / 32;
   endfunction
@@ -450,7 +473,11 @@ module sfb_tb;
         $display("%s: output resumed at sample %0d", now(), out_samples);
       end
       if (expected_on && expected_index < expected_count) begin
-        want = expected_mem[expected_index + 1];
+        want = blank_expected(expected_index) ? 32'h0 : expected_mem[expected_index + 1];
+        if (if_frame === 1'b1) begin
+          frame_sample = expected_index;
+          frame_rise = core_source ? rise_b : rise_a;
+        end
         skipped = expected_index / 32 >= skip_first && expected_index / 32 <= skip_last;
         if (!skipped)
           checks++;
@@ -940,7 +967,7 @@ module sfb_tb;
   endtask
 
   // clock switch, optionally requested back
-  task automatic clock_switch(input bit target, input bit request_back);
+  task automatic clock_switch(input bit target, input bit request_back, input bit inhibit, input bit value);
     logic [31:0] status;
     bit source;
     bit reached;
@@ -963,6 +990,8 @@ module sfb_tb;
       core_settled = 1'b0;
       if (leg == 0 && request_back)
         reg_write(ADDR_CLK_SEL, {31'h0, !target});
+      if (leg == 0 && inhibit)
+        inhibit_held(value);
       wait_status_settled(status);
       checks++;
       if (status[0] !== source)
@@ -986,7 +1015,8 @@ module sfb_tb;
     end
     wait_ring_cycles(4);
     reg_read(ADDR_STATUS, status);
-    expect_equal(status & 32'hF, {28'h0, STATUS_RUNNING | (core_source ? STATUS_SOURCE : 4'h0)},
+    expect_equal(status & 32'h1F, {27'h0, blank_expected(expected_index), STATUS_RUNNING |
+                                   (core_source ? STATUS_SOURCE : 4'h0)},
                  "STATUS after the switch");
     reg_check(ADDR_CLK_SEL, 32'hFFFF_FFFF, {31'h0, core_source});
   endtask
@@ -1023,8 +1053,11 @@ module sfb_tb;
           deadline = op[31:0] == 32'h0 ? -1 : int'(op[31:0]);
         end
         OP_HOOK: run_hook(int'(op[31:0]));
-        OP_SWITCH: clock_switch(op[0], op[32]);
+        OP_SWITCH: clock_switch(op[0], op[32], op[33], op[64]);
         OP_FIGURE: print_figures();
+        OP_INHIBIT: inhibit_write(int'(op[31:0]), op[64]);
+        OP_INHIBIT_AIMED: inhibit_aimed(op[64], int'(op[31:0]));
+        OP_INHIBIT_HELD: inhibit_held(op[64]);
         default: fail($sformatf("case %s: unknown step %020h", case_name, op));
       endcase
     end
@@ -1180,7 +1213,7 @@ module sfb_tb;
     framer_drain();
     reg_check(ADDR_LOOP, 32'hFFFF_FFFF, LOOP_RESET);
     reg_check(ADDR_CLK_SEL, 32'hFFFF_FFFF, 32'h0);
-    reg_check(ADDR_STATUS, 32'hF, {28'h0, STATUS_WAITING});
+    reg_check(ADDR_STATUS, 32'h1F, {28'h0, STATUS_WAITING});
     reg_check(ADDR_CNT_DISABLED, 32'hFFFF_FFFF, 32'h1);
     reg_check(ADDR_CNT_CUT, 32'hFFFF_FFFF, 32'h0);
     reg_check(ADDR_CNT_BAD, 32'hFFFF_FFFF, 32'h0);
@@ -1267,6 +1300,93 @@ module sfb_tb;
       reg_write(ADDR_LOOP, LOOP_RESET);
   endtask
 
+  // TRANSMIT INHIBIT
+
+  // A TX_CTRL write applies from the first frame whose sample 0 comes two or more core cycles
+  // after its execute. The request is started INHIBIT_LEAD samples ahead of the frame's sample 0,
+  // which places the execute near the middle of the frame before, clear of the ring's jitter.
+  task automatic inhibit_write(input int frame, input bit value);
+    int target;
+    int begun;
+    int answered;
+    target = 32 * frame - INHIBIT_LEAD;
+    checks++;
+    if (!out_running || expected_index > target)
+      fail($sformatf("case %s: TX_CTRL write for frame %0d begun at sample %0d, after sample %0d",
+                     case_name, frame, expected_index, target));
+    while (out_running && expected_index < target)
+      @(negedge samp_a or negedge samp_b);
+    begun = expected_index;
+    reg_write(ADDR_TX_CTRL, {31'h0, value});
+    answered = expected_index;
+    $display("%s: INHIBIT %0d for frame %0d, request at sample %0d, answered at sample %0d", now(), value,
+             frame, begun, answered);
+  endtask
+
+  // A request started at a falling ring edge has its byte 6 sampled 7.5 ring periods later, and
+  // the node raises its request to the core 3 periods after that. The write is executed in the
+  // core cycle that begins with the fourth core edge after the request. The bench starts the
+  // request at the first ring edge that puts the execute the wanted number of cycles ahead of a
+  // sample 0. It passes over edges whose request falls within 0.1 ns of a core edge, because
+  // those may take one cycle more.
+  task automatic inhibit_aimed(input bit value, input int lead);
+    realtime period;
+    realtime request;
+    real since;
+    longint cycle;
+    int change;
+    bit found;
+    period = core_source ? period_b : period_a;
+    checks++;
+    found = 1'b0;
+    for (int edges = 0; edges < 400 && !found; edges++) begin
+      @(negedge ring_clk);
+      if (!out_running || out_paused || !core_settled || frame_sample < 0)
+        continue;
+      request = $realtime + 10.5 * period_ring;
+      since = (request - frame_rise) / period;
+      if ((since - $floor(since)) * period < 0.1 || ($floor(since) + 1.0 - since) * period < 0.1)
+        continue;
+      cycle = longint'($floor(since)) + 4;
+      found = lead > 31 || (32 - cycle % 32) % 32 == lead;
+    end
+    if (!found) begin
+      fail($sformatf("case %s: no ring edge places a TX_CTRL write %0d cycles ahead of a sample 0", case_name,
+                     lead));
+      return;
+    end
+
+    // the model's write_sample
+    change = frame_sample + int'(cycle) + 2;
+    if (change / 32 + 2 > expected_count / 32)
+      fail($sformatf("case %s: TX_CTRL write for frame %0d, past the case", case_name, (change + 31) / 32));
+    blank_starts.push_back(change);
+    blank_values.push_back(value);
+    $display("%s: INHIBIT %0d executed %0d cycles ahead of sample %0d, from frame %0d", now(), value,
+             (32 - cycle % 32) % 32, frame_sample + int'(cycle + (32 - cycle % 32) % 32), (change + 31) / 32);
+    reg_write(ADDR_TX_CTRL, {31'h0, value});
+  endtask
+
+  // A write while the data path waits or is held applies from the next sample 0. The output
+  // of a clock switch pauses within a frame, because the data path stops at its own frame end.
+  task automatic inhibit_held(input bit value);
+    int change;
+    checks++;
+    if (out_running && !out_paused) begin
+      fail($sformatf("case %s: TX_CTRL write at sample %0d, not held", case_name, expected_index));
+      return;
+    end
+    change = (expected_index + 31) / 32 * 32;
+    blank_starts.push_back(change);
+    blank_values.push_back(value);
+    $display("%s: INHIBIT %0d while held after sample %0d, from frame %0d", now(), value, expected_index,
+             change / 32);
+    reg_write(ADDR_TX_CTRL, {31'h0, value});
+    checks++;
+    if (out_running && !out_paused)
+      fail($sformatf("case %s: the output resumed before the TX_CTRL write was answered", case_name));
+  endtask
+
   // HOOKS
 
   task automatic run_hook(input int hook);
@@ -1286,6 +1406,8 @@ module sfb_tb;
       core_reset_errors();
     else if (test_name == "registers" && hook == 3)
       test_mode_access();
+    else if (test_name == "inhibit" && hook == 1)
+      restart_into("inhibit_2");
     else
       fail($sformatf("case %s: no hook %0d in run %s", case_name, hook, test_name));
   endtask
@@ -1546,6 +1668,7 @@ module sfb_tb;
         next_case = "workload";
       end
       "switch", "playout", "errors", "registers": next_case = test_name;
+      "inhibit": next_case = "inhibit_1";
       "loops": next_case = "loops_1";
       "resets": begin
         case (reset_name)

@@ -18,6 +18,7 @@ ADDR_ID = 0x00
 ADDR_CLK_SEL = 0x01
 ADDR_STATUS = 0x02
 ADDR_LOOP = 0x03
+ADDR_TX_CTRL = 0x04
 ADDR_CNT = {"CNT_FULL": 0x08, "CNT_BAD": 0x09, "CNT_DISABLED": 0x0A, "CNT_CUT": 0x0B,
          "CNT_UNDERFLOW": 0x0C, "CNT_ALIGN": 0x0D}
 ADDR_CFG = 0x40
@@ -25,7 +26,7 @@ ADDR_RATE = 0x60
 ADDR_FINE = 0x80
 ADDR_STATE = 0xA0
 
-ID_VALUE = 0x5FB00006
+ID_VALUE = 0x5FB00026
 LOOP_RESET = 0x18
 LOOP_MASK = 0x03FFFF3F
 CFG_MASK = 0x00003F07
@@ -37,6 +38,8 @@ ALL = 0xFFFFFFFF
 STATUS_SOURCE = 1
 STATUS_RUNNING = 2
 STATUS_WAITING = 8
+STATUS_BLANKED = 16
+STATUS_MASK = 0x1F
 
 OP_READ = 0x01
 OP_WRITE = 0x02
@@ -54,6 +57,9 @@ OP_SWITCH = 0x0D
 OP_FIGURE = 0x0E
 OP_WAIT_FRAMES = 0x0F
 OP_SKIP = 0x10
+OP_INHIBIT = 0x11
+OP_INHIBIT_AIMED = 0x12
+OP_INHIBIT_HELD = 0x13
 
 W_LAST = 1 << 32
 W_FIRST = 1 << 33
@@ -63,6 +69,11 @@ W_RESET_AFTER = 1 << 42
 
 # Frames of data path time that one ring access takes, rounded up.
 FRAMES_PER_ACCESS = 4
+
+# TX_CTRL writes: any lead, and the flag that writes it while a clock switch holds the output
+ANY_LEAD = 32
+SWITCH_INHIBIT = 2
+QUIET_FRAMES = 6
 
 
 def fetch_frame(symbol, rate):
@@ -139,12 +150,12 @@ class Case:
     def write(self, address, value):
         self.step(OP_WRITE, address, value)
 
-    def run_model(self, frames, extra):
+    def run_model(self, frames, extra, inhibit=()):
         """Expected samples of ``frames`` frames, and the counters and carriers that hold for
         ``extra`` frames more."""
         packets = sorted(self.packets, key=lambda packet: packet.available)
-        short = model.run(self.config, packets, frames)
-        long = model.run(self.config, packets, frames + extra)
+        short = model.run(self.config, packets, frames, inhibit=inhibit)
+        long = model.run(self.config, packets, frames + extra, inhibit=inhibit)
         if long.output[:FRAME * frames] != short.output:
             raise RuntimeError(f"{self.name}: the model's output depends on the run length")
         if long.counters != short.counters:
@@ -231,7 +242,7 @@ def post_checks(case, result, stable, carriers, frames, extra, status):
     case.step(OP_DEADLINE, value=frames + extra - 2)
     for name, address in ADDR_CNT.items():
         case.read(address, result.counters[name])
-    case.read(ADDR_STATUS, status, 0xF)
+    case.read(ADDR_STATUS, status, STATUS_MASK)
     for carrier in carriers:
         if stable[carrier]:
             case.read(ADDR_STATE + carrier, (result.carriers[carrier].ts_error & 0xFFFF) << 16, 0xFFFF0000)
@@ -255,7 +266,7 @@ def workload(rng):
         schedule(case, rng, carrier, frames + extra, [1, 1, 2])
     merge_by_release(case)
     case.step(OP_PREFILL)
-    case.read(ADDR_STATUS, STATUS_WAITING, 0xF)
+    case.read(ADDR_STATUS, STATUS_WAITING, STATUS_MASK)
     case.step(OP_START, value=0)
     case.step(OP_FINISH)
     case.step(OP_FIGURE)
@@ -341,7 +352,7 @@ def resets_core(rng):
     extra = FRAMES_PER_ACCESS * 10 + 8
     case = paced_case(rng, "resets_core_3", carriers, frames, extra)
     case.step(OP_PREFILL)
-    case.read(ADDR_STATUS, STATUS_WAITING, 0xF)
+    case.read(ADDR_STATUS, STATUS_WAITING, STATUS_MASK)
     case.step(OP_START, value=0)
     case.step(OP_FINISH)
     result, stable = case.run_model(frames, extra)
@@ -413,7 +424,7 @@ def resets_ring(rng):
     case.step(OP_WAIT_FRAME, value=44)
     case.step(OP_HOOK, value=2)
     case.read(ADDR_CLK_SEL, 1)
-    case.read(ADDR_STATUS, STATUS_RUNNING | STATUS_SOURCE, 0xF)
+    case.read(ADDR_STATUS, STATUS_RUNNING | STATUS_SOURCE, STATUS_MASK)
     case.step(OP_FINISH)
     result, stable = case.run_model(frames, extra)
     post_checks(case, result, stable, carriers[:1], frames, extra, STATUS_RUNNING | STATUS_SOURCE)
@@ -426,7 +437,7 @@ def resets_min(rng):
     extra = FRAMES_PER_ACCESS * 10 + 8
     case = paced_case(rng, "resets_min", carriers, frames, extra)
     case.step(OP_PREFILL)
-    case.read(ADDR_STATUS, STATUS_WAITING, 0xF)
+    case.read(ADDR_STATUS, STATUS_WAITING, STATUS_MASK)
     case.step(OP_START, value=0)
     case.step(OP_FINISH)
     result, stable = case.run_model(frames, extra)
@@ -482,7 +493,7 @@ def playout(rng):
     deadline = off + 14
     resume = deadline + 14
     case.step(OP_PREFILL)
-    case.read(ADDR_STATUS, STATUS_WAITING, 0xF)
+    case.read(ADDR_STATUS, STATUS_WAITING, STATUS_MASK)
     case.read(ADDR_STATE + parked, 40, 0x7F)
     case.step(OP_SKIP, value=off, mask=resume - 1)
     case.step(OP_START, value=0)
@@ -622,7 +633,7 @@ def errors(rng):
     for address in ADDR_CNT.values():
         case.write(address, 0)
         case.read(address, 0)
-    case.read(ADDR_STATUS, STATUS_RUNNING, 0xF)
+    case.read(ADDR_STATUS, STATUS_RUNNING, STATUS_MASK)
     for carrier in (0, 4):
         if stable[carrier]:
             case.read(ADDR_STATE + carrier, (result.carriers[carrier].ts_error & 0xFFFF) << 16, 0xFFFF0000)
@@ -727,17 +738,18 @@ def registers(rng):
         value = (address * 0x9E3779B1 + 0x7F4A7C15) & ALL
         return value ^ ALL if flip else value
 
-    rw = [(ADDR_LOOP, LOOP_MASK)]
+    rw = [(ADDR_LOOP, LOOP_MASK), (ADDR_TX_CTRL, 1)]
     rw += [(ADDR_CFG + c, CFG_MASK) for c in range(32)]
     rw += [(ADDR_RATE + c, RATE_MASK) for c in range(32)]
     rw += [(ADDR_FINE + c, FINE_MASK) for c in range(32)]
-    unmapped = list(range(0x04, 0x08)) + list(range(0x0E, 0x40)) + list(range(0xC0, 0x100))
+    unmapped = list(range(0x05, 0x08)) + list(range(0x0E, 0x40)) + list(range(0xC0, 0x100))
 
     # RESET VALUES
     case.read(ADDR_ID, ID_VALUE)
     case.read(ADDR_CLK_SEL, 0)
     case.read(ADDR_STATUS, STATUS_WAITING)
     case.read(ADDR_LOOP, LOOP_RESET)
+    case.read(ADDR_TX_CTRL, 0)
     for address in ADDR_CNT.values():
         case.read(address, 0)
     for carrier in range(32):
@@ -768,7 +780,9 @@ def registers(rng):
         if address >= ADDR_CFG:
             case.write(address, 0)
     case.write(ADDR_LOOP, LOOP_RESET)
+    case.write(ADDR_TX_CTRL, 0)
     case.read(ADDR_CFG + 31, 0)
+    case.read(ADDR_TX_CTRL, 0)
 
     # COUNTERS
     case.write(ADDR_CFG + 0, cfg_value(True, 0, 0))
@@ -809,6 +823,9 @@ def registers(rng):
         case.write(ADDR_RATE + carrier, TOP_RATE)
         case.write(ADDR_CFG + carrier, cfg_value(True, carrier % 4, carrier))
     case.step(OP_START, value=0)
+    case.step(OP_WAIT_FRAME, value=8)
+    case.read(ADDR_STATUS, STATUS_RUNNING)
+    case.read(ADDR_TX_CTRL, 0)
     case.step(OP_WAIT_FRAME, value=4040)
     case.read(ADDR_CNT["CNT_UNDERFLOW"], 0xF000, 0xF000)
     case.step(OP_WAIT_FRAME, value=4110)
@@ -824,7 +841,87 @@ def registers(rng):
     return [case]
 
 
-GENERATORS = (workload, switch, playout, errors, registers, loops, resets_core, resets_pkt, resets_ring, resets_min)
+def inhibit(rng):
+    cases = []
+    carriers = [1, 6, 10, 15, 19, 23, 28, 31]
+    frames = 60
+    extra = FRAMES_PER_ACCESS * 10 + 8
+    case = paced_case(rng, "inhibit_1", carriers, frames, extra)
+    changes = [(12, 1), (28, 0), (42, 1)]
+    case.step(OP_PREFILL)
+    case.read(ADDR_STATUS, STATUS_WAITING)
+    case.step(OP_START, value=0)
+    case.step(OP_WAIT_FRAME, value=4)
+    case.read(ADDR_STATUS, STATUS_RUNNING)
+
+    # set, then clear without a restart
+    case.step(OP_INHIBIT, changes[0][1], changes[0][0])
+    case.read(ADDR_TX_CTRL, 1)
+    case.read(ADDR_STATUS, STATUS_RUNNING | STATUS_BLANKED)
+    case.step(OP_INHIBIT, changes[1][1], changes[1][0])
+    case.read(ADDR_TX_CTRL, 0)
+    case.read(ADDR_STATUS, STATUS_RUNNING)
+
+    # core reset while blanked
+    case.step(OP_INHIBIT, changes[2][1], changes[2][0])
+    case.read(ADDR_STATUS, STATUS_RUNNING | STATUS_BLANKED)
+    case.step(OP_WAIT_FRAME, value=frames - 6)
+    case.step(OP_HOOK, value=1)
+    case.run_model(frames, extra)
+    for frame, _ in changes:
+        for near in (frame - 1, frame):
+            if all(sample == (0, 0) for sample in case.expected[FRAME * near:FRAME * (near + 1)]):
+                raise RuntimeError(f"inhibit_1: frame {near} is silent, so its blanking shows nothing")
+    case.run_model(frames, extra, inhibit=[(FRAME * frame, value) for frame, value in changes])
+    cases.append(case)
+
+    carriers = [3, 5, 9, 13, 17, 22, 26, 30]
+    frames = 240
+    case = paced_case(rng, "inhibit_2", carriers, frames, extra)
+    case.read(ADDR_TX_CTRL, 0)
+    case.read(ADDR_STATUS, STATUS_WAITING)
+    case.step(OP_PREFILL)
+
+    # set while waiting for the first strobe
+    case.step(OP_INHIBIT_HELD, 1)
+    case.read(ADDR_TX_CTRL, 1)
+    case.read(ADDR_STATUS, STATUS_WAITING)
+    case.step(OP_START, value=0)
+    case.step(OP_WAIT_FRAME, value=2)
+    case.read(ADDR_STATUS, STATUS_RUNNING | STATUS_BLANKED)
+
+    # clear and set two, one and no cycles ahead of a sample 0
+    for lead in (2, 1, 0):
+        for value in (0, 1):
+            case.step(OP_INHIBIT_AIMED, value, lead)
+            case.read(ADDR_STATUS, STATUS_RUNNING | (STATUS_BLANKED if value else 0))
+
+    # set and clear as close as the ring allows
+    case.step(OP_INHIBIT_AIMED, 0, 2)
+    case.step(OP_INHIBIT_AIMED, 1, ANY_LEAD)
+    case.step(OP_INHIBIT_AIMED, 0, ANY_LEAD)
+    case.read(ADDR_STATUS, STATUS_RUNNING)
+
+    # set and clear while held for a clock switch
+    case.step(OP_SWITCH, 1, 1, SWITCH_INHIBIT)
+    case.read(ADDR_STATUS, STATUS_RUNNING | STATUS_SOURCE | STATUS_BLANKED)
+    case.step(OP_SWITCH, 0, 0, SWITCH_INHIBIT)
+    case.step(OP_FINISH)
+    result, stable = case.run_model(frames, extra)
+    # The first frames after a start are silent while the history fills.
+    for frame in range(QUIET_FRAMES, frames):
+        first, last = case.expected[FRAME * frame], case.expected[FRAME * frame + FRAME - 1]
+        if first == (0, 0) or last == (0, 0):
+            raise RuntimeError(f"inhibit_2: frame {frame} starts or ends with a zero sample, so it can hide "
+                               "a blanking one sample early or late")
+    case.read(ADDR_TX_CTRL, 0)
+    post_checks(case, result, stable, carriers[:1], frames, extra, STATUS_RUNNING)
+    cases.append(case)
+    return cases
+
+
+GENERATORS = (workload, switch, playout, errors, registers, loops, resets_core, resets_pkt, resets_ring, resets_min,
+              inhibit)
 
 
 def main():

@@ -341,7 +341,7 @@ module sfb_ring_tb;
   endtask
 
   task automatic read_all(input string where);
-    read_expect(8'h00, 32'h5FB0_0000 | OVERLAP);
+    read_expect(8'h00, 32'h5FB0_0020 | OVERLAP);
     read_expect(8'h01, 32'(model_clk_sel));
     read_expect(8'h02, 32'(status));
     read_expect(8'h03, model_loop);
@@ -447,7 +447,7 @@ module sfb_ring_tb;
     end
     #(RESET_LOW);
     read_expect(8'h65, 32'd0, 1'b1);
-    read_expect(8'h00, 32'h5FB0_0000 | OVERLAP);
+    read_expect(8'h00, 32'h5FB0_0020 | OVERLAP);
     core_rst_port_n = 1'b1;
     model_reset();
     #(RESET_LOW / 4);
@@ -616,7 +616,7 @@ module sfb_ring_tb;
     read_expect(8'h03, 32'd0, 1'b1);
     write_expect(8'h43, 32'h1, 1'b1);
     write_expect(8'h01, 32'h1, 1'b1);
-    read_expect(8'h00, 32'h5FB0_0000 | OVERLAP);
+    read_expect(8'h00, 32'h5FB0_0020 | OVERLAP);
     core_rst_port_n = 1'b1;
     model_reset();
     repeat (8) @(posedge ring_clk);
