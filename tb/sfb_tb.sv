@@ -295,7 +295,7 @@ module sfb_tb;
   task automatic load_case(input string name);
     string base;
     case_name = name;
-    base = {"build/eco1/tests/cases/", name};
+    base = {"tests/cases/", name};
     write_mem[0] = '1;
     word_mem[0] = '1;
     expected_mem[0] = '1;
