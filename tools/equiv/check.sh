@@ -4,9 +4,12 @@ set -u
 name=$1
 netlist=$2
 here=$(dirname "$0")
+# EQUIV_AGAINST names, for the PASS and FAIL lines, what the netlist is proved against
+# where that is not the RTL of the work tree.
+against=${EQUIV_AGAINST:+ with $EQUIV_AGAINST}
 
 fail() {
-  echo "FAIL  equivalence of the $name netlist $netlist: $*"
+  echo "FAIL  equivalence of the $name netlist $netlist$against: $*"
   exit 1
 }
 
@@ -42,6 +45,10 @@ python3 "$here/prepare_netlist.py" "$netlist" "$work/in/net.v" "${removals[@]}" 
 
 liberty=$(printf "'%s', " $EQUIV_LIBS)
 clocks=$(printf "%s, " $EQUIV_CLOCKS)
+# EQUIV_JOB names another template beside this script (job.yaml.in unless told), and
+# EQUIV_RESET and EQUIV_RESET_CYCLES fill the reset of one that has them.
+template=$here/${EQUIV_JOB:-job.yaml.in}
+[ -f "$template" ] || fail "no job template $template"
 sed -e "s|@TOP@|$EQUIV_TOP|" \
     -e "s|@LIBERTY@|${liberty%, }|" \
     -e "s|@CLOCKS@|${clocks%, }|" \
@@ -49,7 +56,9 @@ sed -e "s|@TOP@|$EQUIV_TOP|" \
     -e "s|@HINTS@|$EQUIV_HINTS|" \
     -e "s|@THREADS@|$EQUIV_THREADS|" \
     -e "s|@BUDGET@|$EQUIV_BUDGET|" \
-    "$here/job.yaml.in" > "$work/job.yaml" || fail "no job file"
+    -e "s|@RESET@|${EQUIV_RESET:-}|" \
+    -e "s|@RESET_CYCLES@|${EQUIV_RESET_CYCLES:-}|" \
+    "$template" > "$work/job.yaml" || fail "no job file"
 if grep -q '@[A-Z]*@' "$work/job.yaml"; then
   fail "job file left with a blank field"
 fi
@@ -63,7 +72,7 @@ status=$?
 verdict=$(grep -o 'Verdict: .*' "$work/eqcheck.out" | tail -n 1)
 seconds=$((SECONDS - start))
 if [ $status -eq 0 ] && [[ $verdict == "Verdict: EQUIVALENT (exit 0)"* ]]; then
-  echo "PASS  equivalence of the $name netlist $netlist in $seconds s: ${verdict#Verdict: }"
+  echo "PASS  equivalence of the $name netlist $netlist$against in $seconds s: ${verdict#Verdict: }"
   exit 0
 fi
 tail -n 20 "$work/eqcheck.out"
