@@ -550,3 +550,15 @@ flow's own reports are the source until the sign-off row.
      - equiv OPEN, the same 14 registers of ``u_wola.g_term[0].u_mult_q``,
        1,268 s
      - ECO3
+   * - EQ3
+     - ``9680b14``, working folder, ``make equiv-revision1 THREADS=4``
+     - eqcheck of revision 2's RTL against revision 1's patched RTL of
+       ``8fa4ea0`` (``REVISION`` set to 2), through netlists of the merged RTL,
+       ``sfb_regfile`` proved alone from reset; no layout
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - PASS, 4 of 4 jobs EQUIVALENT, 1,427 s; fails with ``REVISION`` 1 kept
+       and with the blanking at once (``runs/r2_equiv.rst``)
+     - none
