@@ -357,6 +357,7 @@ module sfb_tb;
   int align_pending = 0;
   int align_offset = 0;
   int align_count = 0;
+  longint strobe_cycle = -1;
 
   function automatic void strobe_drive();
     frame_strobe = 1'b0;
@@ -364,6 +365,7 @@ module sfb_tb;
       return;
     if (strobe_wait == 0) begin
       frame_strobe = 1'b1;
+      strobe_cycle = core_cycle;
       if (strobes_sent == 0)
         strobe_start_cycle = core_cycle;
       strobes_sent++;
@@ -420,6 +422,8 @@ module sfb_tb;
   bit blank_values [$];
   int frame_sample = -1;
   realtime frame_rise = 0.0;
+  int watch_sample = -1;
+  longint watch_cycle = -1;
 
   function automatic bit blank_expected(input int sample);
     bit value;
@@ -470,13 +474,16 @@ module sfb_tb;
       end
       if (out_paused) begin
         out_paused = 1'b0;
-        $display("%s: output resumed at sample %0d", now(), out_samples);
+        $display("%s: output resumed at sample %0d, %0d core cycles after the strobe", now(), out_samples,
+                 core_cycle - strobe_cycle);
       end
       if (expected_on && expected_index < expected_count) begin
         want = blank_expected(expected_index) ? 32'h0 : expected_mem[expected_index + 1];
         if (if_frame === 1'b1) begin
           frame_sample = expected_index;
           frame_rise = core_source ? rise_b : rise_a;
+          if (expected_index == watch_sample)
+            watch_cycle = core_cycle;
         end
         skipped = expected_index / 32 >= skip_first && expected_index / 32 <= skip_last;
         if (!skipped)
@@ -966,8 +973,10 @@ module sfb_tb;
     reached = (out_paused == paused);
   endtask
 
-  // clock switch, optionally requested back
-  task automatic clock_switch(input bit target, input bit request_back, input bit inhibit, input bit value);
+  // clock switch, optionally requested back; inhibit writes TX_CTRL while the output is held, and pair
+  // sets it there and clears it again in the first frame after the resume
+  task automatic clock_switch(input bit target, input bit request_back, input bit inhibit, input bit value,
+                              input bit pair);
     logic [31:0] status;
     bit source;
     bit reached;
@@ -990,12 +999,17 @@ module sfb_tb;
       core_settled = 1'b0;
       if (leg == 0 && request_back)
         reg_write(ADDR_CLK_SEL, {31'h0, !target});
-      if (leg == 0 && inhibit)
-        inhibit_held(value);
+      if (leg == 0 && (inhibit || pair))
+        inhibit_held(pair ? 1'b1 : value);
       wait_status_settled(status);
       checks++;
       if (status[0] !== source)
         fail($sformatf("STATUS 0x%08h after the switch, expected source %0d", status, source));
+      // STATUS[4] keeps the blanking of the frame that the hold cut
+      checks++;
+      if (expected_on && expected_index > 0 && status[4] !== blank_expected(expected_index - 1))
+        fail($sformatf("STATUS 0x%08h while held after sample %0d, expected bit 4 = %0d", status,
+                       expected_index - 1, blank_expected(expected_index - 1)));
       // resume on the new source
       core_source = source;
       core_settled = 1'b1;
@@ -1003,9 +1017,13 @@ module sfb_tb;
       if (leg == (request_back ? 1 : 0))
         drop_ok = 1'b0;
       out_expect_low = 1'b0;
-      strobe_wait = random_range(0, 40);
-      strobes_sent = 1;
-      strobe_on = 1'b1;
+      if (leg == 0 && pair) begin
+        inhibit_pair_resume();
+      end else begin
+        strobe_wait = random_range(0, 40);
+        strobes_sent = 1;
+        strobe_on = 1'b1;
+      end
       wait_pause_state(1'b0, 600, reached);
       if (!reached) begin
         fail("output did not resume after the clock switch");
@@ -1053,7 +1071,7 @@ module sfb_tb;
           deadline = op[31:0] == 32'h0 ? -1 : int'(op[31:0]);
         end
         OP_HOOK: run_hook(int'(op[31:0]));
-        OP_SWITCH: clock_switch(op[0], op[32], op[33], op[64]);
+        OP_SWITCH: clock_switch(op[0], op[32], op[33], op[64], op[34]);
         OP_FIGURE: print_figures();
         OP_INHIBIT: inhibit_write(int'(op[31:0]), op[64]);
         OP_INHIBIT_AIMED: inhibit_aimed(op[64], int'(op[31:0]));
@@ -1387,6 +1405,116 @@ module sfb_tb;
       fail($sformatf("case %s: the output resumed before the TX_CTRL write was answered", case_name));
   endtask
 
+  // A set written while the output is held for a clock switch applies at the first sample 0 after the
+  // resume, and the clear is executed PAIR_AIM cycles after that sample 0, so that exactly that one
+  // frame is blanked: a set and a clear in consecutive frames. While the output runs, two ring writes
+  // are executed at least about 24 ring periods apart (106 core cycles in mode A, 88 in mode B), more
+  // than the 63 cycles by which the two writes of a one-frame blanking can lie apart at most. The
+  // bench drives the resuming strobe, so it places that sample 0 ahead of the clear's execute,
+  // counted as in inhibit_aimed: the execute comes with the fourth core edge after the request, and
+  // the first resumed sample RESUME_LEAD core cycles after the strobe.
+  localparam int RESUME_LEAD = 3;
+  localparam int PAIR_AIM = 14;
+
+  task automatic inhibit_pair_resume();
+    realtime period;
+    realtime request;
+    realtime rise;
+    real since;
+    longint tick_after_rise;
+    longint exec_cycle;
+    longint frame_cycle;
+    longint want_strobe;
+    int gap;
+    int first;
+    int lead;
+    int change;
+    bit armed;
+    bit found;
+    period = core_source ? period_b : period_a;
+    gap = (32 - expected_index % 32) % 32;
+    first = expected_index + gap;
+    armed = 1'b0;
+    found = 1'b0;
+    frame_cycle = 0;
+    lead = 0;
+    checks++;
+    for (int edges = 0; edges < 200 && !found; edges++) begin
+      @(negedge ring_clk);
+      rise = core_source ? rise_b : rise_a;
+      request = $realtime + 10.5 * period_ring;
+      since = (request - rise) / period;
+      if ((since - $floor(since)) * period < 0.1 || ($floor(since) + 1.0 - since) * period < 0.1)
+        continue;
+      tick_after_rise = $realtime >= rise + period / 2.0 ? core_cycle : core_cycle + 1;
+      exec_cycle = tick_after_rise + longint'($floor(since)) + 4;
+      if (!armed) begin
+        want_strobe = exec_cycle - PAIR_AIM - gap - RESUME_LEAD;
+        strobe_wait = want_strobe > core_cycle + 1 ? int'(want_strobe - core_cycle - 1) : 0;
+        strobes_sent = 1;
+        strobe_on = 1'b1;
+        armed = 1'b1;
+        frame_cycle = core_cycle + 1 + strobe_wait + RESUME_LEAD + gap;
+        watch_sample = first;
+        watch_cycle = -1;
+      end
+      lead = int'(exec_cycle - frame_cycle);
+      found = lead >= PAIR_AIM - 5 && lead <= PAIR_AIM + 5;
+    end
+    if (!found) begin
+      fail($sformatf("case %s: no ring edge places the clear %0d cycles after the resumed sample 0", case_name,
+                     PAIR_AIM));
+      return;
+    end
+    change = first + lead + 2;
+    blank_starts.push_back(change);
+    blank_values.push_back(1'b0);
+    $display("%s: INHIBIT 0 aimed %0d cycles after sample %0d, the first sample 0 after the resume, from frame %0d",
+             now(), lead, first, (change + 31) / 32);
+    reg_write(ADDR_TX_CTRL, 32'h0);
+    checks++;
+    if (watch_cycle < 0 || watch_cycle > frame_cycle + 3 || watch_cycle < frame_cycle - 3)
+      fail($sformatf("case %s: sample %0d came at core cycle %0d, aimed at %0d", case_name, first, watch_cycle,
+                     frame_cycle));
+  endtask
+
+  // A core reset while the output is blanked. A TX_CTRL write inside the reset is refused, and the
+  // first ring access, a read of TX_CTRL in the first ring cycle after the release, may be refused
+  // while the core is seen in reset but otherwise reads 0. The monitor then expects a low if_valid
+  // with zero samples until the next case starts, and STATUS reads 0x8.
+  task automatic inhibit_reset_restart(input string following);
+    logic [31:0] rdata;
+    bit error;
+    bit answered;
+    #(random_real(0.0, 9.0));
+    $display("%s: core reset at sample %0d, INHIBIT set", now(), expected_index);
+    fork
+      hold_resets(1'b1, 1'b0, 1'b0, random_real(1200.0, 1300.0));
+      begin
+        wait_ring_cycles(2);
+        reg_expect_error(1'b1, ADDR_TX_CTRL, 32'h0000_0001);
+      end
+    join
+    // first ring cycle after the release
+    ring_access(1'b0, ADDR_TX_CTRL, 32'h0, rdata, error, answered);
+    checks++;
+    if (!answered)
+      fail("no ring response to the first access after the core reset");
+    else if (!error && rdata !== 32'h0)
+      fail($sformatf("TX_CTRL 0x%08h in the first access after a core reset", rdata));
+    if (!answered)
+      $display("%s: first access after the core reset unanswered", now());
+    else if (error)
+      $display("%s: first access after the core reset refused", now());
+    else
+      $display("%s: first access after the core reset answered", now());
+    reg_check(ADDR_TX_CTRL, 32'hFFFF_FFFF, 32'h0);
+    reg_check(ADDR_STATUS, 32'hFFFF_FFFF, {28'h0, STATUS_WAITING});
+    wait_ring_cycles(16);
+    framer_clear();
+    next_case = following;
+  endtask
+
   // HOOKS
 
   task automatic run_hook(input int hook);
@@ -1407,7 +1535,7 @@ module sfb_tb;
     else if (test_name == "registers" && hook == 3)
       test_mode_access();
     else if (test_name == "inhibit" && hook == 1)
-      restart_into("inhibit_2");
+      inhibit_reset_restart("inhibit_2");
     else
       fail($sformatf("case %s: no hook %0d in run %s", case_name, hook, test_name));
   endtask

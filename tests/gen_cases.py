@@ -73,6 +73,9 @@ FRAMES_PER_ACCESS = 4
 # TX_CTRL writes: any lead, and the flag that writes it while a clock switch holds the output
 ANY_LEAD = 32
 SWITCH_INHIBIT = 2
+# the flag that sets TX_CTRL while a clock switch holds the output and clears it in the first frame after
+# the resume, so that exactly one frame is blanked
+SWITCH_PAIR = 4
 QUIET_FRAMES = 6
 
 
@@ -906,6 +909,13 @@ def inhibit(rng):
     case.step(OP_SWITCH, 1, 1, SWITCH_INHIBIT)
     case.read(ADDR_STATUS, STATUS_RUNNING | STATUS_SOURCE | STATUS_BLANKED)
     case.step(OP_SWITCH, 0, 0, SWITCH_INHIBIT)
+
+    # set while held and clear in the frame after, so that one frame is blanked, in mode B and in mode A
+    case.step(OP_SWITCH, 0, 1, SWITCH_PAIR)
+    case.read(ADDR_TX_CTRL, 0)
+    case.read(ADDR_STATUS, STATUS_RUNNING | STATUS_SOURCE)
+    case.step(OP_SWITCH, 0, 0, SWITCH_PAIR)
+    case.read(ADDR_STATUS, STATUS_RUNNING)
     case.step(OP_FINISH)
     result, stable = case.run_model(frames, extra)
     # The first frames after a start are silent while the history fills.
