@@ -77,7 +77,8 @@ module sfb_ring_tb;
   logic [3:0]   loop_kt;
   logic         fill_en;
   logic         ts_en;
-  logic [3:0]   status;
+  logic [4:0]   status;           // STATUS[4] is the WOLA's blanking
+  logic         tx_inhibit;
   logic [4:0]   state_index;
   logic [6:0]   state_fill;
   logic [15:0]  state_ts_err;
@@ -126,6 +127,7 @@ module sfb_ring_tb;
     .fill_en      (fill_en),
     .ts_en        (ts_en),
     .status       (status),
+    .tx_inhibit   (tx_inhibit),
     .state_index  (state_index),
     .state_fill   (state_fill),
     .state_ts_err (state_ts_err),
@@ -297,6 +299,7 @@ module sfb_ring_tb;
   logic [31:0] model_fine [32];
   int          model_count [6];
   bit          model_clk_sel;
+  bit          model_tx;
 
   localparam logic [31:0] LOOP_MASK = 32'h03FF_FF3F;
   localparam logic [31:0] CFG_MASK  = 32'h0000_3F07;
@@ -314,6 +317,7 @@ module sfb_ring_tb;
       model_count[i] = 0;
     end
     model_clk_sel = 1'b0;
+    model_tx = 1'b0;
   endfunction
 
   function automatic logic [31:0] state_value(input int carrier);
@@ -338,6 +342,7 @@ module sfb_ring_tb;
       expect_equal($sformatf("%s fine %0d", where, c), 32'(cfg_fine[c*16 +: 16]), model_fine[c]);
     end
     expect_equal({where, " clk_sel"}, 32'(clk_sel), 32'(model_clk_sel));
+    expect_equal({where, " tx_inhibit"}, 32'(tx_inhibit), 32'(model_tx));
   endtask
 
   task automatic read_all(input string where);
@@ -345,6 +350,7 @@ module sfb_ring_tb;
     read_expect(8'h01, 32'(model_clk_sel));
     read_expect(8'h02, 32'(status));
     read_expect(8'h03, model_loop);
+    read_expect(8'h04, 32'(model_tx));
     for (int i = 0; i < 6; i++) begin
       read_expect(8'h08 + 8'(i), 32'(model_count[i]));
     end
@@ -499,7 +505,7 @@ module sfb_ring_tb;
     logic [31:0] value;
     run    = 1'b1;
     events = '0;
-    status = 4'($urandom);
+    status = 5'($urandom);
     model_reset();
     #(RESET_LOW);
     ring_rst_port_n = 1'b1;
@@ -512,6 +518,14 @@ module sfb_ring_tb;
     model_loop = LOOP_MASK;
     write_expect(8'h01, 32'h0000_0001);
     model_clk_sel = 1'b1;
+    write_expect(8'h04, 32'hFFFF_FFFF);
+    model_tx = 1'b1;
+    read_expect(8'h04, 32'h0000_0001);
+    check_fields("TX_CTRL set");
+    write_expect(8'h04, 32'hFFFF_FFFE);
+    model_tx = 1'b0;
+    read_expect(8'h04, 32'h0000_0000);
+    check_fields("TX_CTRL cleared");
     for (int c = 0; c < 32; c++) begin
       value = $urandom;
       write_expect(8'h40 + 8'(c), value);
@@ -526,7 +540,10 @@ module sfb_ring_tb;
     value = $urandom;
     write_expect(8'h03, value);
     model_loop = value & LOOP_MASK;
-    status = 4'($urandom);
+    value = $urandom | 32'h1;
+    write_expect(8'h04, value);
+    model_tx = 1'b1;
+    status = 5'($urandom);
     read_all("written");
 
     // Counters: count, saturate, clear by a write, and the write beats a count.
@@ -563,7 +580,7 @@ module sfb_ring_tb;
     for (int c = 0; c < 32; c += 7) begin
       write_expect(8'hA0 + 8'(c), 32'hFFFF_FFFF, 1'b1);
     end
-    for (int a = 8'h04; a < 8'h08; a++) begin
+    for (int a = 8'h05; a < 8'h08; a++) begin
       write_expect(8'(a), 32'hFFFF_FFFF, 1'b1);
       read_expect(8'(a), 32'd0, 1'b1);
     end
@@ -601,7 +618,10 @@ module sfb_ring_tb;
       read_expect(8'h03, model_loop);
     end
 
-    // The last write before a core reset must not run again when the core comes back.
+    // The last write before a core reset must not run again when the core comes back, and the
+    // reset clears TX_CTRL.
+    write_expect(8'h04, 32'h0000_0001);
+    model_tx = 1'b1;
     write_expect(8'h03, 32'h0123_4567);
     core_rst_port_n = 1'b0;
     #(RESET_LOW);
@@ -615,6 +635,7 @@ module sfb_ring_tb;
     #(RESET_LOW);
     read_expect(8'h03, 32'd0, 1'b1);
     write_expect(8'h43, 32'h1, 1'b1);
+    write_expect(8'h04, 32'h1, 1'b1);
     write_expect(8'h01, 32'h1, 1'b1);
     read_expect(8'h00, 32'h5FB0_0020 | OVERLAP);
     core_rst_port_n = 1'b1;
