@@ -5,7 +5,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second reading of the plan against the
 requirements followed. Each row below is a fault that was shown with a
 concrete case. The plan and the specification carry the fix, and the last
-column names the test or run in this repository that covers it.
+column names the test in this repository that covers it in revision 2's
+sources (``rtl/``, ``tb/``, ``tests/``, ``model/``): a ``make`` target, a
+sign-off check of ``signoff/sfb.toml``, or a run of the main bench by its
+plusargs in ``design.json`` (``+test=workload`` and so on), with the run
+records where the finding was first met. Targets of revision 1's edit flow
+(``eco-*``) and copies under ``build/eco1`` are not named: they patched
+copies of the released sources, which revision 2 holds as ordinary source.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +31,8 @@ column names the test or run in this repository that covers it.
      - The pair of frame t goes into slot (-(t div 2)) mod K, so slot q
        holds age (q + t div 2) mod K and the coefficient row rotates by
        t div 2.
-     - model test ``history`` for K = 2 to 6; WOLA unit testbench;
-       top-level ``workload`` run at K = 6
+     - ``make model-test`` (``history`` for K = 2 to 6); WOLA unit bench
+       (``make unit-sfb_wola``); main bench ``+test=workload`` at K = 6
    * - R2
      - With a hop of 32 and a 64-point transform, a carrier in an odd bin
        is multiplied by (-1) to the power t and lands half a channel away,
@@ -34,8 +40,8 @@ column names the test or run in this repository that covers it.
      - serious
      - The rotators add pi k t to each carrier's phase (512 in the 10-bit
        phase for odd k and odd t).
-     - model test ``tones`` over all 64 bins; ``workload`` run with odd
-       and even bins
+     - ``make model-test`` (``tones`` over all 64 bins); main bench
+       ``+test=workload`` with odd and even bins
    * - R3
      - The mode A half period of 4.521 ns leaves 21 ps for duty-cycle
        error. OR and mux cells fall 0.14 to 0.27 ns slower than they rise
@@ -44,8 +50,8 @@ column names the test or run in this repository that covers it.
      - The root path is built from inverting pairs with matched loads
        (NAND combine, NAND test mux), and both phases at the root are
        measured at every corner.
-     - clock mux unit testbench at 16 offsets each way; clock script on
-       the routed design
+     - clock mux unit bench (``make unit-sfb_clock_mux``) at 16 offsets
+       each way; ``make clock-report`` on the routed design
    * - R4
      - A core reset alone with write pointer 21 and read pointer 18 makes
        the reader see 21 words in a 16-word FIFO and replay 18 stale ones.
@@ -53,13 +59,15 @@ column names the test or run in this repository that covers it.
      - Either reset clears both pointers, each side synchronously in its
        own domain, and ``ing_ready`` stays low until both sides are out of
        reset.
-     - ingress unit testbench; top-level ``resets`` runs
+     - ingress unit bench (``make unit-sfb_ingress``); main bench
+       ``+test=resets`` runs (core, pkt, ring, min)
    * - R5
      - A 0 shifted into the second stage of the core reset synchroniser
        resets every core flop during shift, so scan_out reads zeros.
      - serious
      - In test mode each domain reset comes straight from its port.
-     - scan shift simulation through every chain
+     - ``make scan-sim`` (shift through every chain of the routed
+       netlist)
    * - R6
      - A ring reset alone in mode B returned the select to A and moved the
        running core to 110.592 MHz. A core reset alone could leave both
@@ -67,27 +75,32 @@ column names the test or run in this repository that covers it.
      - serious
      - The select register and both mux halves are reset by
        ``core_rst_n`` alone, and the core leaves reset on ``samp_a``.
-     - ``resets`` runs in mode B; clock mux unit testbench
+     - main bench ``+test=resets +reset=core`` (its second core reset
+       comes in mode B, and CLK_SEL then reads 0) and
+       ``+test=resets +reset=ring`` (CLK_SEL kept); clock mux unit bench
+       (``make unit-sfb_clock_mux``)
    * - R7
      - Three 479.78 um SRAM columns with 50 um streets and a 40 um margin
        need 1,579 um against the 1,540 um planned.
      - serious
      - Region bounds follow from the LEF sizes and the channel rules, and
        the die was resized.
-     - floorplan script and the floorplan check
+     - ``make check-floorplan``
    * - R8
      - The middle region held 50k cells in 0.58 to 0.77 mm2 while the west
        region was at 29 %.
      - serious
      - Utilisation is counted on placeable area, and the regions are
        balanced to about 50 to 60 % local density.
-     - placement density and the layout picture
+     - ``make place-reports`` (placement density and the layout
+       picture)
    * - R9
      - A WOLA of 26k cells could shed only 19 % at K = 2 against the third
        required.
      - serious
      - The WOLA is budgeted at 45k cells, 40k of them scaling with K.
-     - cell count by unit at the first synthesis, with K set from it
+     - ``make cell-count`` (cells by unit), with K set from the first
+       synthesis
    * - R10
      - The met5 straps in the keep-out's band end at the keep-out and are
        fed only from the west, with 2.9 times the drop of a strap fed at
@@ -103,8 +116,9 @@ column names the test or run in this repository that covers it.
      - Each payload word holds whole symbols, and the symbol fetch sees a
        packet only after its last word. A dropped or cut packet restores
        the write pointer.
-     - ``errors`` run (cut and full packets, later packets checked
-       against the model); parser unit testbench
+     - main bench ``+test=errors`` (cut and full packets, later packets
+       checked against the model); parser unit bench
+       (``make unit-sfb_parser``)
    * - S2
      - An ingress reset cleared the core-side read pointer asynchronously
        while the parser was running, and a core reset dropped
@@ -113,7 +127,8 @@ column names the test or run in this repository that covers it.
      - A reset reaches another domain only as a synchronised level. Each
        side clears its own pointer synchronously, and the minimum reset
        length lets every domain see it.
-     - sign-off ``crossings`` (reset scheme); ``resets`` runs
+     - sign-off ``crossings`` (reset scheme); main bench ``+test=resets``
+       runs
    * - S3
      - A clock switch cut a frame short, so the IFFT took 40 of 64 points
        and history words 20 to 31 kept an old pair for 12 frames.
@@ -121,14 +136,17 @@ column names the test or run in this repository that covers it.
      - Frame timing holds the whole data path at a frame end, through
        clock gates, switches the source and resumes on the next strobe,
        so no state is lost.
-     - ``switch`` run, output compared with the model across the switch
+     - main bench ``+test=switch``, output compared with the model across
+       the switch; ``make switching`` (32 switches under running
+       sources)
    * - S4
      - After a core reset the history SRAMs still held old or random
        pairs, which went to the DAC for 11 frames.
      - serious
      - Terms of frames before the restart are replaced by zero in the
        substitution stage.
-     - WOLA unit testbench; ``workload`` run from reset against the model
+     - WOLA unit bench (``make unit-sfb_wola``); main bench
+       ``+test=workload`` from reset against the model
    * - S5
      - After a reset the parser discarded up to the next ``ing_last``,
        which is the last word of the first complete packet, so that packet
@@ -136,7 +154,8 @@ column names the test or run in this repository that covers it.
      - serious
      - A new port ``ing_first`` marks the header, and after a reset the
        parser discards only up to the next ``ing_first``.
-     - ``resets`` runs (a complete packet after each reset is played)
+     - main bench ``+test=resets`` runs (a complete packet after each
+       reset is played)
 
 Core clock tree
 ---------------
@@ -145,7 +164,9 @@ The core clock tree of the plan ("Core clock tree" and its insertion budget) was
 reviewed before it was built, by a reviewer with only the requirements and that
 section, who worked the cases below through it with the slow Liberty and the
 floorplan. The runs that cover each row are in the run records (tree attempts A1 to
-A3, routed run R11).
+A3, routed run R11). The clock report is ``make clock-report``, the tree stage
+``make cts`` (its tap report in the stage's log), and the timing rows are the
+sign-off's ``slack`` check in the named modes.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +186,7 @@ A3, routed run R11).
      - Derated figures in the budget; each region is cut into taps at
        most about 400 um from their sinks, and each gate copy serves about
        200 registers.
-     - clock report by segment, R11
+     - ``make clock-report`` by segment, R11
    * - T2
      - The bins' second gate (bin gates sdlclkp_1 and _2 after repair)
        took the bins path to about 4.8 ns.
@@ -173,21 +194,21 @@ A3, routed run R11).
      - The bin gates take the RTL's sdlclkp_4 back and are not resized;
        their copies of the bins gate stand beside them and take the clock
        from two early branches of the trunk's first stage.
-     - A3 at the tree stage; clock report, R11
+     - A3 at the tree stage (``make cts``); ``make clock-report``, R11
    * - T3
      - Taps near the root (upper and lower east bands) arrived 0.75 ns
        before the west band at ss and 0.39 ns at ff.
      - serious
      - Each early tap gets clock delay cells ahead of its driver, chosen
        by the timing of the built trunk.
-     - tap report in the tree stage's log, R11
+     - tap report in the tree stage's log (``make cts``), R11
    * - T4
      - The skew budget added up to 0.85 ns with the bins' extra gate
        level, before on-chip variation.
      - serious
      - The bins' offset is taken by the early branches; the skew is
        measured on the routed design.
-     - clock report, R11
+     - ``make clock-report``, R11
    * - T5
      - Few sinks of a gate at a tap had no copy of their own, and the
        lockup latches stood up to 1.2 mm from the gate that clocks them.
@@ -195,7 +216,7 @@ A3, routed run R11).
      - A gate's group of fewer than 40 registers at a tap joins its
        nearest larger group; each lockup latch is placed beside the flop
        that launches into it.
-     - A3 at the tree stage; clock report, R11
+     - A3 at the tree stage (``make cts``); ``make clock-report``, R11
    * - T6
      - Chains were stitched by the original gates, so a chain can pass
        from one copy to another without a lockup latch; skew between
@@ -203,39 +224,41 @@ A3, routed run R11).
      - serious
      - Hold on these hops is repaired under the shift constraints in the
        ECO; the latches stay where the original root changes.
-     - shift hold at ff, R11 and S5; scan shift simulation
+     - sign-off ``slack``, hold at ff in mode shift, R11 and S5;
+       ``make scan-sim``
    * - T7
      - Regions now part at the splitters, so about 0.9 ns of tree is
        unshared at ff and the 5 % derate takes 0.09 ns of hold margin.
      - minor
      - Hold is repaired at ff with its margin and checked in all modes.
-     - hold at ff in mode_a, mode_b and shift, R11 and S5
+     - sign-off ``slack``, hold at ff in mode_a, mode_b and shift, R11
+       and S5
    * - T8
      - The root phases depend on the root's load, and R10 left 7 ps at ss.
      - minor
      - One small inverter (clkinv_8) is the root's only load; the phases
        are measured at ss, tt and ff. The plan states the 50 % source duty
        cycle.
-     - clock report at three corners, R11
+     - ``make clock-report`` at three corners, R11
    * - T9
      - The trunk cannot cross the SRAMs; the 60 um channel to the lower
        band is full of read logic.
      - serious
      - The plan names each branch's route; global route overflow is
        checked with the trunk's rule in place.
-     - global route stage, R11
+     - global route stage (``make route``), R11
    * - T10
      - The SRAM read-clock leaves (clkbuf_16) were plain sinks, so those
        flops and SRAM pins ran about 0.36 ns late.
      - minor
      - The SRAM leaves of each gate take a copy of their own at each tap.
-     - clock report (SRAM pins against the mean), R11
+     - ``make clock-report`` (SRAM pins against the mean), R11
    * - T11
      - A clkbuf_4 balance buffer is 52 ps faster than a gate copy at ss
        and 14 ps slower at ff.
      - minor
      - Accepted: the difference lies inside the skew budget.
-     - clock report at three corners, R11
+     - ``make clock-report`` at three corners, R11
    * - T12
      - pkt_clk and ring_clk had no budget, the copies' enable nets were
        unstated, and the samp_b root path was not measured.
@@ -243,7 +266,7 @@ A3, routed run R11).
      - The copies take the gate's enable and test enable nets; the clock
        report measures both modes and every domain; the routed netlist is
        proved equal to the RTL with the copies in it.
-     - clock report in mode_a and mode_b; ``make equiv``, R11
+     - ``make clock-report`` in mode_a and mode_b; ``make equiv``, R11
 
 Core clock root
 ---------------
@@ -277,15 +300,15 @@ The cases that held are listed after the table.
        while the tree builder runs; the plan no longer expects a wider
        phase; the combine's inverters are inv_1, chosen from the phases at
        ss, tt and ff on the placed tree.
-     - clock report, root phases at ss, tt and ff (R25 missed by 4 ps at ss with
-       inv_2, R26 to R28 met with inv_1)
+     - ``make clock-report``, root phases at ss, tt and ff (R25 missed by
+       4 ps at ss with inv_2, R26 to R28 met with inv_1)
    * - C2
      - The phase window has two sides: with a 9.042 ns period a high phase
        of 4.543 ns leaves a low phase of 4.499 ns.
      - minor
      - Both phases are checked against 4.5 ns at every corner (the clock
        report prints high and low).
-     - clock report, high and low phase at every corner, R28
+     - ``make clock-report``, high and low phase at every corner, R28
    * - C3
      - The root path saving was overstated: the gate's clock pin loads the
        port (14 ps) and the gate is 29 ps slower on the port's softer edge,
@@ -293,13 +316,14 @@ The cases that held are listed after the table.
      - minor
      - The root budget is 0.98 ns (total 4.27 ns); the routed clock report
        gives each segment.
-     - clock report segments, R28 (root path 1.09 ns at ss)
+     - ``make clock-report`` segments, R28 (root path 1.09 ns at ss)
    * - C4
      - The shift constraints said that every clock gate is held open, which
        the branch gates no longer are.
      - minor
      - Comment reworded.
-     - constraints, shift mode
+     - ``constraints/sfb_shift.sdc``, judged by the sign-off's ``sdc``
+       and ``constrained`` checks in mode shift
    * - C5
      - With samp_a held high from power-up in test mode, the gate latch is
        never transparent and holds an unknown state (harmless, since the
@@ -309,7 +333,9 @@ The cases that held are listed after the table.
      - minor
      - Integration notes: samp_a and samp_b low or running while test_mode
        is 1, and core_rst_n asserted across the release of test_mode.
-     - integration notes, test mode
+     - integration notes, test mode; main bench ``+test=registers`` stops
+       the sample clocks while ``test_mode`` is 1 and resets every domain
+       after it falls
 
 The new root path was built in runs R24 to R29 and then dropped (plan, "Glitch-free
 mux"): sign-off's electrical check does not allow a port that meets logic without a
@@ -337,6 +363,15 @@ Revision 1 (the transmit inhibit, interface note "Transmit inhibit" and plan
 RTL patch and the timing of release 1.1 (sign-off timing at ss and ff in all three
 modes, and the final layout).
 
+Revision 2 has revision 1's function as ordinary source: ``TX_CTRL`` and
+``hit_tx_q`` in ``rtl/sfb_regfile.sv``, ``blank_q`` and ``blank_frame`` in
+``rtl/sfb_wola.sv``, and ``ID[7:4]`` = 2 in ``rtl/sfb_ring_node.sv``; it is laid
+out whole, not as an edit. The last column names what covers each row in
+revision 2's sources, and then the run of revision 1 that first met it. Rows E1,
+E4 and E6 are faults of the edit method itself (a filled start database, a
+derived edit, held wiring), which revision 2 does not use; for those the column
+says what judges the same result in a full layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -357,8 +392,11 @@ modes, and the final layout).
      - Remove the fill before legalisation and fill again after routing.
        The edit takes all fill out, and the fill goes back on the same sites
        under the same names, so no exception is needed.
-     - run ECO1 (``runs/eco1.rst``): sign-off ``frozen`` passes with no
-       start cell moved or removed
+     - revision 2: no edit of a filled database; the flow places every cell
+       (``make place``) before its fill stage (``15_fill``, after detailed
+       routing), and the sign-off's ``placement`` check judges the placed
+       layout. Revision 1: run ECO1 (``runs/eco1.rst``),
+       sign-off ``frozen`` with no start cell moved or removed
    * - E2
      - A new register takes the clock net of "the nearest register on the
        same clock". ``tx_inhibit`` joins pins in the register file (about
@@ -374,10 +412,13 @@ modes, and the final layout).
        ``u_regfile.hit_loop_q`` for the register file's two and of
        ``u_wola.if_i`` for ``blank_q``), and start each new register beside
        that register.
-     - run ECO1: each new register takes the clock of the nearest register
-       on its own clock net in the patched synthesis, so all three are on
-       the ungated tree; a top-level run with writes while waiting and in a
-       switch is still to be built
+     - main bench ``+test=inhibit``, case ``inhibit_2``: a set written
+       while waiting for the first strobe, a set and a clear written while
+       the output is held for a clock switch, and a set held in a switch
+       cleared in the first frame after the resume, in both modes, each
+       checked sample by sample (lost writes fail it). The sign-off's
+       ``gatesim`` repeats the run on the synthesised and the final netlist.
+       Revision 1: run ECO1, each new register on the ungated tree
    * - E3
      - The cycle in which the core executes a write is internal. The ring
        request reaches the core through a two-flop synchroniser from the
@@ -392,14 +433,18 @@ modes, and the final layout).
        file and WOLA signals.
      - the interface note gives the window (Transmit inhibit: 3 ``ring_clk``
        periods and 4 to 5 core periods from the last request byte), taken
-       from the ring node's and register file's RTL. The top-level
-       ``inhibit`` run (its second case) aims writes at 2, 1 and 0 cycles
-       before sample 0 for a set and for a clear, and writes while waiting
-       for a strobe and during a switch (bench record of revision 1). A set
-       and a clear in consecutive frames cannot be issued through the ring;
-       the WOLA unit bench of revision 1 drives ``tx_inhibit`` directly and
-       checks them, with changes one cycle either side of the load of
-       sample 0
+       from the ring node's and register file's RTL. Main bench
+       ``+test=inhibit``: case ``inhibit_2`` aims writes at 2, 1 and 0 cycles
+       before sample 0 for a set and for a clear, writes while waiting for a
+       strobe and during a switch, and sets and clears in consecutive frames
+       around a switch's resume (while the output runs, two ring writes are
+       executed at least 24 ring periods apart, 106 core cycles in mode A as
+       measured and about 88 in mode B, more than the 63 that one blanked
+       frame allows); case ``inhibit_1`` sets and clears at mid-frame
+       against the model. WOLA unit bench
+       (``make unit-sfb_wola``) drives ``tx_inhibit`` directly, with changes
+       one cycle either side of the load of sample 0 and a set and a clear
+       in consecutive frames
    * - E4
      - The derivation matched nets of the two netlists on random words
        alone. Its patch for the ring node's read data bit 4 held wherever
@@ -409,9 +454,12 @@ modes, and the final layout).
      - Prove every changed register pin and every input of a new register
        against the patched synthesis with a SAT solver, and run the
        derivation again with each counterexample added to the words.
-     - run ECO2 (``runs/eco2.rst``): on ECO1's patched synthesis the proof found the bit
-       in its first round; ECO2's whole sign-off passes the RTL check and the
-       gate-level bench, and our proof of the edited netlist is EQUIVALENT
+     - revision 2: nothing is derived; a wrong ``ID`` bit 4 fails the main
+       bench ``+test=registers`` (``ID`` reads ``0x5FB0_0026``) and the ring
+       unit bench (``make unit-sfb_ring``), on the RTL and, through the
+       sign-off's ``gatesim``, on the netlists; ``make equiv`` proves the
+       routed netlist against the RTL. Revision 1: run ECO2
+       (``runs/eco2.rst``), where the proof found the bit in its first round
    * - E5
      - The data's blanking gates took ``blank_now``, which includes the
        load enable (``run`` and the last stage's valid). That enable comes
@@ -425,8 +473,12 @@ modes, and the final layout).
        register loads, and let only ``blank_q`` take the enable. Place new
        gates at the median, not the mean, of the cells they join, so that
        a gate with one far input stays among its data.
-     - run ECO3: edit setup +0.194 ns at ss in mode A in the flow, against
-       +0.034 in ECO2
+     - revision 2's RTL keeps the fix (``blank_frame`` from registers
+       alone, only ``blank_q`` takes the load enable); its function is
+       checked by the main bench ``+test=inhibit`` and ``make
+       unit-sfb_wola``, its timing by the sign-off's ``slack`` on revision 2's
+       layout. Revision 1: run ECO3, edit setup +0.194 ns at ss in mode A in
+       the flow, against +0.034 in ECO2
    * - E6
      - Detailed routing of the edit moved the wires of every net in its way:
        1,191 nets differed from release 1.1 after ECO2, against the 313
@@ -438,7 +490,9 @@ modes, and the final layout).
        clock wires in every case (freed, they moved ``pkt_clk`` arrivals by
        22 ps), and keep the edit's cells off them while legalising. The
        goal counts the nets drawn and the nets allowed to make way.
-     - run ECO3
+     - revision 2: no start layout and no held wiring, so no net is
+       rerouted; the full layout is judged by the sign-off's ``routing``,
+       ``drc`` and ``lvs`` checks. Revision 1: run ECO3
 
 Cases that held:
 
@@ -456,11 +510,13 @@ Cases that held:
 - Core reset while inhibited clears ``tx_inhibit``, ``blank_q`` and the IF
   register at once. ``STATUS`` resets to ``0x8``.
 - Reads: ``TX_CTRL`` returns ``INHIBIT`` in bit 0, ``STATUS[4]`` is
-  ``blank_q``, and ``ID`` reads ``0x5FB0_0016`` at overlap 6. Address 0x04
-  goes to the core, since the ring node keeps only 0x00 and 0x01, and it
-  aliases no counter or carrier page in the register file.
-- Setup at ss: the IF data pins have 1.207 ns in mode A (``if_q[3]`` from
-  ``u_tree_q.total[1]``) and 2.960 ns in mode B, against 0.1 to 0.3 ns for
+  ``blank_q``, and ``ID`` reads ``0x5FB0_0016`` at overlap 6 (revision 2:
+  ``0x5FB0_0026``). Address 0x04 goes to the core, since the ring node keeps
+  only 0x00 and 0x01, and it aliases no counter or carrier page in the
+  register file. In revision 2 both new reads have their own branches of the
+  read logic instead of OR terms.
+- Setup at ss, on release 1.1's layout: the IF data pins have 1.207 ns in
+  mode A (``if_q[3]`` from ``u_tree_q.total[1]``) and 2.960 ns in mode B, against 0.1 to 0.3 ns for
   one more gate. ``if_valid`` and ``if_frame`` have 3.57 ns from ``run``.
   ``xfer_rdata[4]`` and ``xfer_rdata[0]``, which take the new read terms,
   have 0.440 ns and 0.723 ns in mode A.
