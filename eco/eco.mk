@@ -105,66 +105,6 @@ eco-cones: $(ECO_REPORTS)/multiplier_cones.txt
 
 .PHONY: eco-cones
 
-# KEY TRIALS
-
-# The build record keys each operator line by two fields, and a synthesis built after the
-# record follows an operator only where it computes the same pair. Each trial is a copy of
-# the released or the patched sources (or constraints) with one named change, built by
-# the release's script after the release's record; its own record shows which keys moved
-# (flow/key_trials.py). The last trial is a diagnostic, not a build of revision 1: the
-# patch after a copy of the release's record in which the keys that the patch moved are
-# set to the patched ones, to show what the key alone decides; its multipliers are then
-# compared with the release's at the cells stage.
-ECO_KEY_DIR = $(ECO_DIR)/key_trials
-ECO_KEY_TRIALS = release release_names_by_content patched patched_names_by_content ring_only ring_register \
-  regfile_only wola_only no_if_i_gate no_if_q_gate no_gates regfile_hit regfile_hit_renamed \
-  regfile_constant core_uncertainty rename_products rename_coef
-ECO_KEY_REKEYED = patched_rekeyed
-
-KEY_FILES_eco_key_trials = flow/key_trials.py tools/synth.tcl $(SYNTH_TRIAL_SCRIPTS) $(RTL) $(ECO_RTL) \
-  $(SDC_FILES) $(SRAM_LIBS) $(ECO_BUILD_RECORD)
-KEY_VARS_eco_key_trials = $(SYNTH_VARS) THREADS
-
-# $(1) trial, $(2) record to follow. The trial's inner stages are kept for the diagnostic only.
-define key_trial
-	@mkdir -p $(ECO_KEY_DIR)/$(1)/reports
-	SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" SYNTH_SOURCES="$$(ls $(ECO_KEY_DIR)/$(1)/rtl/*.sv | sort | tr '\n' ' ')" \
-	SYNTH_SDC=$(ECO_KEY_DIR)/$(1)/constraints/$(notdir $(FLOW_SDC)) SYNTH_THREADS=$(THREADS) \
-	SYNTH_REPORTS=$(ECO_KEY_DIR)/$(1)/reports SYNTH_NETLIST=$(ECO_KEY_DIR)/$(1)/$(DESIGN).v \
-	SYNTH_BUILD_RECORD=$(2) SYNTH_TRIAL_RECORD=$(ECO_KEY_DIR)/$(1)/record.txt \
-	SYNTH_TRIAL_OPTIONS="$(if $(findstring names_by_content,$(1)),$(SYNTH_TRIAL_OPTION_names_by_content))" \
-	  $(SYNTH_TRIAL_RUN) > $(ECO_KEY_DIR)/$(1)/log 2>&1 || { tail -n 30 $(ECO_KEY_DIR)/$(1)/log; false; }
-	$(SYNTH_FOLLOWED) $(ECO_KEY_DIR)/$(1)/log > $(ECO_KEY_DIR)/$(1)/followed.txt
-	@test -s $(ECO_KEY_DIR)/$(1)/followed.txt || { echo "FAIL $(1): no count of followed operators"; false; }
-	$(if $(filter $(ECO_KEY_REKEYED),$(1)),,rm -rf $(ECO_KEY_DIR)/$(1)/stages)
-
-endef
-
-$(ECO_KEY_DIR)/table.txt: $(BUILD)/keys/eco_key_trials.key
-	rm -rf $(ECO_KEY_DIR)
-	@mkdir -p $(ECO_KEY_DIR)
-	$(PYTHON) flow/key_trials.py variants rtl $(ECO_DIR)/rtl constraints $(ECO_KEY_DIR)
-	$(foreach t,$(ECO_KEY_TRIALS),$(call key_trial,$(t),$(ECO_BUILD_RECORD)))
-	$(PYTHON) flow/key_trials.py rekey $(ECO_BUILD_RECORD) $(ECO_KEY_DIR)/patched/record.txt \
-	  $(ECO_KEY_DIR)/rekeyed_record.txt
-	$(call key_trial,$(ECO_KEY_REKEYED),$(ECO_KEY_DIR)/rekeyed_record.txt)
-	$(PYTHON) flow/key_trials.py table $(ECO_BUILD_RECORD) \
-	  $(addprefix $(ECO_KEY_DIR)/,$(ECO_KEY_TRIALS) $(ECO_KEY_REKEYED)) > $@.new
-	mv $@.new $@
-	cat $@
-
-$(ECO_KEY_DIR)/rekeyed_cones.txt: $(ECO_KEY_DIR)/table.txt $(ECO_CONE_DIR)/release_cells.json flow/multiplier_cones.py
-	$(call CONE_READ,$(ECO_KEY_DIR)/$(ECO_KEY_REKEYED)/stages/cells.v,$(ECO_KEY_DIR)/rekeyed_cells.json.new)
-	mv $(ECO_KEY_DIR)/rekeyed_cells.json.new $(ECO_KEY_DIR)/rekeyed_cells.json
-	$(PYTHON) flow/multiplier_cones.py --show 'u_wola.g_term[0].u_mult_q' \
-	  --stage cells $(ECO_CONE_DIR)/release_cells.json $(ECO_KEY_DIR)/rekeyed_cells.json > $@.new
-	mv $@.new $@
-	grep -E '^(stage|first|no multiplier)|otherwise|against' $@
-
-eco-key-trials: $(ECO_KEY_DIR)/table.txt $(ECO_KEY_DIR)/rekeyed_cones.txt
-
-.PHONY: eco-key-trials
-
 # EDIT
 
 # The edit is derived from the routed netlist of the release and the patched synthesis,
