@@ -294,7 +294,6 @@ check-floorplan: $(BUILD)/9_repair.odb
 clean:
 	rm -rf $(BUILD)/*
 
-include eco/eco.mk
 include tools/checks.mk
 include tools/sim.mk
 include check.mk

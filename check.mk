@@ -4,9 +4,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
-  check-clocks check-exceptions check-power-sources equiv scan-sim xsim eco-model-tests eco-signoff-function eco-record \
-  eco-equiv eco-layout eco-timing eco-signoff-early eco-scan-chains eco-scan-sim eco-xsim eco-unit-wola eco-clocks \
-  eco-floorplan eco-switching-gate
+  check-clocks check-exceptions check-power-sources equiv scan-sim xsim
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -19,30 +17,17 @@ signoff-function:
 signoff-coverage:
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
-# Revision 1's function checks on the patched copies.
-eco-signoff-function: eco-sources
-	$(SIGNOFF) run -j $(THREADS) signoff/sfb_eco1.toml --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff/eco1-function
-
 # Constraints and taps on the placed design, in every mode and corner.
 signoff-early: $(BUILD)/9_repair.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/9_repair.def
 
-# The same on the edited layout of revision 1.
-eco-signoff-early: $(ECO_FINAL).def
-	$(SIGNOFF) run signoff/sfb_eco1.toml --early $(ECO_FINAL).def
-
-# The whole sign-off of release 1.1's layout and then of revision 1's edited layout,
-# each judged even if the other fails; SIGNOFF_FLAGS=--record writes the runs' figures
+# The whole sign-off of the final layout. SIGNOFF_FLAGS=--record writes the run's figures
 # to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: gds eco-layout eco-sources
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/sfb_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-.PHONY: check model-test signoff-function signoff-coverage signoff-early signoff eco-signoff-function eco-signoff-early
+.PHONY: check model-test signoff-function signoff-coverage signoff-early signoff
 
 # TIMING EXCEPTIONS
 
