@@ -1,136 +1,0 @@
-{
-  "top": "sfb",
-  "files": [
-    "build/eco1/rtl/sfb.sv",
-    "build/eco1/rtl/sfb_bins.sv",
-    "build/eco1/rtl/sfb_carrier_path.sv",
-    "build/eco1/rtl/sfb_carrier_phase.sv",
-    "build/eco1/rtl/sfb_clock_combine.sv",
-    "build/eco1/rtl/sfb_clock_gate.sv",
-    "build/eco1/rtl/sfb_clock_mux.sv",
-    "build/eco1/rtl/sfb_clock_root.sv",
-    "build/eco1/rtl/sfb_clocking.sv",
-    "build/eco1/rtl/sfb_cos_rom.sv",
-    "build/eco1/rtl/sfb_frame_timing.sv",
-    "build/eco1/rtl/sfb_ifft.sv",
-    "build/eco1/rtl/sfb_ifft_butterfly.sv",
-    "build/eco1/rtl/sfb_ifft_commutator.sv",
-    "build/eco1/rtl/sfb_ifft_delay.sv",
-    "build/eco1/rtl/sfb_ifft_output_buffer.sv",
-    "build/eco1/rtl/sfb_ifft_sixteenth.sv",
-    "build/eco1/rtl/sfb_ifft_swap.sv",
-    "build/eco1/rtl/sfb_ingress.sv",
-    "build/eco1/rtl/sfb_interp.sv",
-    "build/eco1/rtl/sfb_interp_rom.sv",
-    "build/eco1/rtl/sfb_loops.sv",
-    "build/eco1/rtl/sfb_mapper.sv",
-    "build/eco1/rtl/sfb_mapper_rom.sv",
-    "build/eco1/rtl/sfb_parser.sv",
-    "build/eco1/rtl/sfb_playout.sv",
-    "build/eco1/rtl/sfb_regfile.sv",
-    "build/eco1/rtl/sfb_resampler.sv",
-    "build/eco1/rtl/sfb_reset_sync.sv",
-    "build/eco1/rtl/sfb_ring_node.sv",
-    "build/eco1/rtl/sfb_rotator.sv",
-    "build/eco1/rtl/sfb_sram_256x32.sv",
-    "build/eco1/rtl/sfb_sram_512x32.sv",
-    "build/eco1/rtl/sfb_sync.sv",
-    "build/eco1/rtl/sfb_wola.sv",
-    "build/eco1/rtl/sfb_wola_adder_tree.sv",
-    "build/eco1/rtl/sfb_wola_coef_rom.sv",
-    "build/eco1/rtl/sfb_wola_control.sv",
-    "build/eco1/rtl/sfb_wola_multiplier.sv",
-    "build/eco1/rtl/sfb_wola_rotate.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "samp_a",
-      "period_ns": 9.042,
-      "target_ns": 9.042
-    },
-    {
-      "port": "samp_b",
-      "period_ns": 10.85,
-      "target_ns": 10.85
-    },
-    {
-      "port": "pkt_clk",
-      "period_ns": 16.0,
-      "target_ns": 16.0
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "pkt_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "sfb_tb",
-    "files": [
-      "build/eco1/tb/sfb_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco1/tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=switch",
-      "+test=playout",
-      "+test=errors",
-      "+test=registers",
-      "+test=inhibit",
-      "+test=loops",
-      "+test=resets +reset=core",
-      "+test=resets +reset=pkt",
-      "+test=resets +reset=ring",
-      "+test=resets +reset=min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/sfb_model.py",
-  "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8",
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
-  ],
-  "platform": "sky130hd",
-  "flow": {
-    "config": "flow/settings.mk",
-    "sdc": [
-      "constraints/sfb_mode_a.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "if_samples_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
