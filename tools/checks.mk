@@ -82,63 +82,6 @@ xsim: tb/xcheck/sfb_xcheck.f tb/xcheck/sfb_xcheck_tb.sv $(RTL)
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS four-state check' $(XCHECK_DIR)/xcheck.log; then \
 	    echo "FAIL four-state check: exit $$status, see $(XCHECK_DIR)/xcheck.log"; exit 1; fi
 
-# REVISION 1 EQUIVALENCE
-
-# The patched RTL is the reference for the patched synthesis and for the edited layout.
-ECO_EQUIV_REFERENCE = $(BUILD)/eco1/equiv/reference
-
-$(ECO_EQUIV_REFERENCE)/ref.v: $(BUILD)/eco1/rtl/.patched $(SRAM_LIBS)
-	@mkdir -p $(@D)
-	$(SYNTH_TOOL) ref --top $(DESIGN) -G $(SYNTH_PARAMETERS) $(addprefix --lib ,$(LIB_SLOW) $(SRAM_LIBS)) \
-	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --findings $(@D)/ref.findings -o $@.new $(ECO_RTL) \
-	  > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; false; }
-	mv $@.new.boxes $@.boxes
-	mv $@.new $@
-
-ECO_EQUIV_NETLISTS ?= synthesized:$(ECO_NETLIST) last:$(ECO_FINAL).v
-
-eco-equiv: $(ECO_EQUIV_REFERENCE)/ref.v $(foreach entry,$(ECO_EQUIV_NETLISTS),$(lastword $(subst :, ,$(entry))))
-	@export EQUIV_DIR=$$(realpath -m $(BUILD)/eco1/equiv) EQUIV_REFERENCE=$$(realpath $(ECO_EQUIV_REFERENCE)) \
-	  EQUIV_TOP=$(DESIGN) EQUIV_LIBS="$(realpath $(LIB_SLOW) $(SRAM_LIBS))" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
-	  EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" EQUIV_HINTS=$$(realpath $(dir $(ECO_NETLIST))stages) \
-	  EQUIV_THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_REMOVE_PORTS="$(EQUIV_SCAN_OUTPUTS)" \
-	  EQUIV_LOCKUP_CELL=$(SCAN_LOCKUP_CELL); \
-	status=0; \
-	for entry in $(ECO_EQUIV_NETLISTS); do \
-	  bash tools/equiv/check.sh $${entry%%:*} $${entry#*:} || status=1; \
-	done; \
-	exit $$status
-
-# The patched synthesis alone, while the edit is being worked on.
-eco-equiv-synthesized:
-	$(MAKE) eco-equiv ECO_EQUIV_NETLISTS=synthesized:$(ECO_NETLIST)
-
-.PHONY: eco-equiv eco-equiv-synthesized
-
-# REVISION 1: SCAN SHIFT AND FOUR-STATE CHECK
-
-# The edited netlist is shifted through every chain of its own table, and the patched
-# RTL runs the four-state check.
-eco-scan-sim: $(ECO_SCAN_DIR)/chains.txt tb/scan/sfb_scan.f tb/scan/sfb_scan_tb.sv
-	@$(SIM_TOOL) sim -f tb/scan/sfb_scan.f $(ECO_FINAL).v --top sfb_scan_tb --seed $(SCAN_SEED) \
-	  --threads $(THREADS) +chains=$(ECO_SCAN_DIR)/chains.txt > $(ECO_SCAN_DIR)/scan_sim.log 2>&1; \
-	  status=$$?; \
-	  grep -E '^(PASS|FAIL)|^ERROR|Error|error:' $(ECO_SCAN_DIR)/scan_sim.log | grep -v warning | head -n 40; \
-	  if [ $$status -ne 0 ] || ! grep -q '^PASS scan shift' $(ECO_SCAN_DIR)/scan_sim.log; then \
-	    echo "FAIL scan shift of $(ECO_FINAL).v: exit $$status, see $(ECO_SCAN_DIR)/scan_sim.log"; exit 1; fi; \
-	  echo "PASS scan shift of $(ECO_FINAL).v"
-
-eco-xsim: $(ECO_XCHECK_LIST) $(ECO_XCHECK_BENCH) $(ECO_DIR)/rtl/.patched
-	@mkdir -p $(ECO_DIR)/xcheck
-	@$(SIM_TOOL) sim -f $(ECO_XCHECK_LIST) $(ECO_RTL) --top sfb_xcheck_tb --seed $(XCHECK_SEED) \
-	  --threads $(THREADS) > $(ECO_DIR)/xcheck/xcheck.log 2>&1; \
-	  status=$$?; \
-	  grep -E '^(PASS|FAIL)|^ERROR|Error|error:' $(ECO_DIR)/xcheck/xcheck.log | grep -v warning | head -n 20; \
-	  if [ $$status -ne 0 ] || ! grep -q '^PASS four-state check' $(ECO_DIR)/xcheck/xcheck.log; then \
-	    echo "FAIL four-state check of the patched RTL: exit $$status, see $(ECO_DIR)/xcheck/xcheck.log"; exit 1; fi
-
-.PHONY: eco-scan-sim eco-xsim
-
 # REVISION 2 AGAINST REVISION 1: RTL AGAINST RTL, THROUGH NETLISTS
 
 # Proves the merged RTL of revision 2 (rtl/, or the folder REV1_EQUIV_IMPL) equal to

@@ -66,10 +66,3 @@ switching-gate: $(SWITCH_INPUTS)
 	  sha256 $$(sha256sum $(SWITCH_NETLIST) | cut -c1-16) with the testbench at commit $$(git log -1 --format=%h))
 
 .PHONY: switching switching-gate
-
-# The switching bench on the routed netlist of revision 1, with its report beside the
-# edit's other reports.
-eco-switching-gate: $(ECO_FINAL).v
-	$(MAKE) switching-gate SWITCH_NETLIST=$(ECO_FINAL).v REPORTS=$(ECO_REPORTS)
-
-.PHONY: eco-switching-gate

@@ -19,10 +19,6 @@ SYNTH_TRIAL_SCRIPTS = tools/synth_trial.tcl
 SYNTH_TRIAL_OPTION_names_by_content = -content_names
 SYNTH_FOLLOWED = sed -n 's/.*\[FLOW-063\] \([0-9][0-9]*\) of \([0-9][0-9]*\) operators.*/\1 \2/p'
 
-# The equivalence checker's SAT solver alone, which the derivation of an edit asks for
-# each changed register pin.
-SAT_RUN = eqcheck sat
-
 # LAYOUT
 
 PNR_TOOL = laypnr
