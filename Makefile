@@ -297,3 +297,4 @@ clean:
 include tools/checks.mk
 include tools/sim.mk
 include check.mk
+include releases.mk
