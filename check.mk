@@ -173,3 +173,12 @@ $(eval $(call view_slack,slow,SLOW))
 $(eval $(call view_slack,fast,FAST))
 
 .PHONY: check-views
+
+# CLOCK TRUNK RULE
+
+# The trunk nets' routing rule, read from the final DEF: double width and spacing on
+# met3 and met4, checked against the nets, power grid, pins and SRAMs around them.
+check-trunk: $(FINAL).def $(SRAM_LEFS) flow/check_trunk.py
+	$(PYTHON) flow/check_trunk.py $(FINAL).def --tech-lef $(TECH_LEF) --lef $(SRAM_LEFS)
+
+.PHONY: check-trunk

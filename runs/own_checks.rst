@@ -67,11 +67,23 @@ Each of these checks was run once on an input that must fail.
        ``SYNTH_FOLLOWED`` (run KEY)
      - ``unparsed line``, exit 1; ``no count of followed operators``, exit 1;
        an empty count, which the target's test stops on
+   * - ``check-trunk`` (``flow/check_trunk.py``)
+     - the current final DEF, whose trunk rule doubles only the spacing; copies of it
+       with the rule taken out of ``clock_trunk_net_tap_west_0``
+       (``tests/faults/plant_trunk_rule.py``) and with a met3 wire of ``_000033_``
+       moved to 0.38 um beside ``clock_trunk_net_repeat_west_1``
+       (``tests/faults/plant_trunk_spacing.py``)
+     - ``rule clock_trunk met3 width 300 under 600`` and the same on met4,
+       ``width misses 693`` on the 43 of 45 trunk nets that reach met3 or met4, and
+       ``spacing misses 4``, FAIL; the four are tapered met3 stubs at pin ends, 0.47
+       to 0.52 um from the power grid's met3 fill. The copies add
+       ``clock_trunk_net_tap_west_0 does not carry clock_trunk`` and ``_000033_ wire
+       at 0.380 um, under 0.600 um``, FAIL. Each run took 19 to 21 s
    * - ``equiv-revision1`` (revision 2's RTL against revision 1's patched
        RTL)
      - the reference with the patch's ``REVISION = 1`` kept
        (``REV1_EQUIV_REVISION=1``); a scratch copy of ``rtl/`` with
-       ``tests/faults/eco_inhibit_at_once.patch`` (blanking at once) given as
+       the blanking-at-once fault (then ``tests/faults/eco_inhibit_at_once.patch``, now ``tests/faults/inhibit_at_once.patch``) given as
        ``REV1_EQUIV_IMPL`` (run EQ3)
      - ``whole-revision1``: ``INCONCLUSIVE (exit 2): unmatched-registers
        _4638_[4]:data differs`` (``u_ring_node.rdata_q[4]``, the ID) after
