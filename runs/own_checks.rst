@@ -82,13 +82,12 @@ Each of these checks was run once on an input that must fail.
    * - ``equiv-revision1`` (revision 2's RTL against revision 1's patched
        RTL)
      - the reference with the patch's ``REVISION = 1`` kept
-       (``REV1_EQUIV_REVISION=1``); a scratch copy of ``rtl/`` with
-       the blanking-at-once fault (then ``tests/faults/eco_inhibit_at_once.patch``, now ``tests/faults/inhibit_at_once.patch``) given as
+       (``REV1_EQUIV_REVISION=1``); a scratch copy of ``rtl/`` with the
+       blanking-at-once fault (``tests/faults/inhibit_at_once.patch``) given as
        ``REV1_EQUIV_IMPL`` (run EQ3)
-     - ``whole-revision1``: ``INCONCLUSIVE (exit 2): unmatched-registers
-       _4638_[4]:data differs`` (``u_ring_node.rdata_q[4]``, the ID) after
-       173 s, and ``_5083_[0]:data differs`` (``u_wola.if_i[0]``) after 117 s;
-       FAIL, make exit 2 both times
+     - job ``whole-revision1`` undecided at ``u_ring_node.rdata_q[4]`` (the ID)
+       after 173 s, and at ``u_wola.if_i[0]`` after 117 s; FAIL, make exit 2
+       both times
 
 The exception check is the proof that the constraints' comments name: in the
 functional modes every scan-enable pin of the mux branch flops reads 0, and in

@@ -4,10 +4,10 @@ EQ3: revision 2's RTL against revision 1's patched RTL
 Commit ``ffdb6b9`` merged revision 1's transmit inhibit into ``rtl/`` with two
 deliberate differences from ``eco/rtl.patch``: the register file reads
 STATUS[4:0] and TX_CTRL in their own branches instead of the patch's trailing OR
-terms, and the ID's revision field is 2 instead of 1. Run EQ3 proves with
-eqcheck that the merged RTL equals the patch applied to the released RTL, the ID
-constant aside, from a reset of the register file on. The reference is built in
-the build folder from ``rtl/`` and ``eco/rtl.patch`` of commit
+terms, and the ID's revision field is 2 instead of 1. Run EQ3 proves with the
+equivalence checker that the merged RTL equals the patch applied to the released
+RTL, the ID constant aside, from a reset of the register file on. The reference
+is built in the build folder from ``rtl/`` and ``eco/rtl.patch`` of commit
 ``8fa4ea03e49bd969e1d42ec38c6c42074a90111a`` (``8fa4ea0``), with the patch's
 ``REVISION = 1`` set to 2 (``REV1_EQUIV_REVISION``); after that the two texts
 differ in ``sfb_regfile.sv`` alone. The command, on commit ``9680b14`` with
@@ -18,96 +18,82 @@ differ in ``sfb_regfile.sv`` alone. The command, on commit ``9680b14`` with
 What was proved, and what was not
 ---------------------------------
 
-This is not one RTL-to-RTL run. eqcheck takes RTL only as the golden, as
-``gatesyn ref``'s print in Yosys's word cells. As the candidate it refuses that
-print (``candidate-unparsable ... parameters on an instance``, exit 3) and
-plain RTL (exit 3), so the candidate must be a netlist. Each RTL is therefore
-proved against one netlist synthesised from the merged RTL
-(``tools/equiv/synth_proof.tcl``), and the two proofs together make the two
-texts equal. The conclusion rests on that step and on gatesyn ref's reading of
-both texts.
+This is not one RTL-to-RTL run. The checker takes RTL only as the reference and
+needs a netlist as the candidate (``tools/README.rst``, notes on the checks). Each
+RTL is therefore proved against one netlist synthesised from the merged RTL, and
+the two proofs together make the two texts equal. The conclusion rests on that
+step and on the synthesis tool's reading of both texts.
 
-A first try proved the whole design register by register against the release
-script's netlist. The merged RTL passed (41 s). Revision 1's RTL did not:
-``INCONCLUSIVE (exit 2): unmatched-registers _5516_[0]:data differs``, that is
-``u_regfile.xfer_rdata[0]``. The patch's OR terms equal the merged branches only
-where at most one address hit register is set. The hits have no reset and load
-together from one address in the cycle before every read is taken, so the
-difference is never seen from a reset, but it is seen from an arbitrary state.
-The whole design under ``mode: reset`` (three resets held for 3 ticks, free
-registers) had no answer in 1,000 s (``budget-exhausted``, exit 2). So the
-target splits the proof into four jobs, in this order, each with the five clocks
-(samp_a samp_b pkt_clk ring_clk scan_clk), every port compared (scan_out too),
-no input held, and a budget of 900 s:
+A first try proved the whole design register by register. The merged RTL passed.
+Revision 1's RTL was left undecided at ``u_regfile.xfer_rdata[0]``. The patch's OR
+terms equal the merged branches only where at most one address hit register is
+set. The hits have no reset and load together from one address in the cycle
+before every read is taken, so the difference is never seen from a reset, but it
+is seen from an arbitrary state. The whole design proved from reset had no answer
+in 1,000 s. So the target splits the proof into four jobs, in this order, each
+with the five clocks (samp_a, samp_b, pkt_clk, ring_clk, scan_clk), every port
+compared (scan_out too), no input held, and a budget of 900 s:
 
 - ``whole-revision1`` and ``whole-implementation``: each RTL against the
-  netlist, register by register, with ``sfb_regfile`` a box in the references
-  and in the netlist, compared at its pins;
+  netlist, register by register, with ``sfb_regfile`` a box compared at its
+  pins;
 - ``unit-revision1``: revision 1's ``sfb_regfile`` against the netlist of the
-  merged one under ``mode: reset`` (``rst_n`` low for 2 ticks of ``clk``, free
-  registers); ``unit-implementation``: the merged unit against the same netlist,
+  merged one from a reset (``rst_n`` low for 2 clock cycles, registers not
+  paired); ``unit-implementation``: the merged unit against the same netlist,
   register by register.
 
-Every pass line names what it lets off: ``control_rule: off`` (no check of
-glitches or clock crossings) and ``cloned_gates: allow``. In each whole-design
-job the references hold 22 register bits that nothing reads and that have no
-partner in the netlist (19,026 against 19,004), in code that is the same in both
-texts. Both references have one finding ``x Const in sfb``.
+Glitches and clock crossings are not checked (several clocks), and copies of a
+clock gate are taken to power up alike. In each whole-design job the references
+hold 22 register bits that nothing reads and that have no partner in the netlist
+(19,026 against 19,004), in code that is the same in both texts.
 
 Result
 ------
 
-The target built the reference, both references of the unit, the netlist of the
-whole design (78,956 cells, 18,870 registers, ``sfb_regfile`` a box) and that of
-the unit (5,470 cells, 1,794 registers) in about 40 s, then ran the four jobs.
-It ended ``rc=0`` after 1,427 s (23 min 47 s) at 4 threads. The lines:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - Job
+     - Reference
+     - Time (s)
+     - Verdict
+   * - whole-revision1
+     - revision 1's RTL, ``sfb_regfile`` a box
+     - 643
+     - equivalent
+   * - whole-implementation
+     - ``rtl/``, ``sfb_regfile`` a box
+     - 718
+     - equivalent
+   * - unit-revision1
+     - revision 1's ``sfb_regfile``, from reset
+     - 21
+     - equivalent
+   * - unit-implementation
+     - ``rtl/sfb_regfile.sv``
+     - 3
+     - equivalent
 
-   reference: rtl/ and eco/rtl.patch of 8fa4ea03e49bd969e1d42ec38c6c42074a90111a, REVISION 2; implementation: rtl/
-   PASS  equivalence of the whole-revision1 netlist build/rev1_equiv/implementation/synth/sfb.v
-     with revision 1's RTL, sfb_regfile a box in 643 s: EQUIVALENT (exit 0): the Lean checker
-     accepted the certificate of mode strict, register by register, assuming control_rule: off
-     (glitches on clocks and resets are not looked for); cloned_gates: allow (copies of a clock
-     gate are taken to power up alike); boxes, compared at their pins alone: 15
-   PASS  equivalence of the whole-implementation netlist build/rev1_equiv/implementation/synth/sfb.v
-     with the RTL of rtl/, sfb_regfile a box in 718 s: EQUIVALENT (exit 0): [the same]
-   PASS  equivalence of the unit-revision1 netlist build/rev1_equiv/implementation/unit/synth/sfb_regfile.v
-     with revision 1's RTL, from reset in 21 s: EQUIVALENT (exit 0): the Lean checker accepted the
-     certificate of mode reset, with registers free (not paired one to one), assuming the run
-     starts from a reset, 2 ticks of clk: rst_n=0; control_rule: off (glitches on clocks and
-     resets are not looked for)
-   PASS  equivalence of the unit-implementation netlist build/rev1_equiv/implementation/unit/synth/sfb_regfile.v
-     with the RTL of rtl/ in 3 s: EQUIVALENT (exit 0): [mode strict, as the whole-design jobs, no boxes]
-   PASS  rtl/ equals revision 1's RTL (8fa4ea03e49bd969e1d42ec38c6c42074a90111a with eco/rtl.patch,
-     REVISION 2) from a reset of sfb_regfile, through the netlists
-
-An earlier pass on the work tree before the commit (the same jobs, not stopping
-at the first failure) took 677, 668, 12 and 2 s.
+The target built the references and the two netlists (78,956 cells with the
+register file a box, and 5,470 cells for the unit) in about 40 s and ended with
+exit 0 after 1,427 s at 4 threads. The log lines are in ``tools/README.rst``.
 
 Seen to fail
 ------------
 
 Both failing runs used the committed target, each at 2 threads in a build folder
-of its own outside the clone (``BUILD=...``), side by side. The first failing
-job ends the target.
+of its own, side by side. The first failing job ends the target.
 
-- ``make equiv-revision1 REV1_EQUIV_REVISION=1``: the reference keeps the
-  patch's ``REVISION = 1``, so the ID differs. Job ``whole-revision1`` printed
-  ``FAIL ... exit 2 after 173 s, Verdict: INCONCLUSIVE (exit 2):
-  unmatched-registers _4638_[4]:data differs, with registers that no name
-  pairs``; ``_4638_`` is ``u_ring_node.rdata_q``, and bit 4 is the ID's
-  revision field. Then ``FAIL  rtl/ against revision 1's RTL (... REVISION 1)``,
-  make exit 2, 212 s in all.
-- ``make equiv-revision1 REV1_EQUIV_IMPL=.../fault_rtl``: a scratch copy of
-  ``rtl/`` outside the clone with ``tests/faults/eco_inhibit_at_once.patch``
-  applied (``patch -p4``), so the WOLA blanks the IF output at once instead of
-  at the next sample 0. Job ``whole-revision1`` printed ``FAIL ... exit 2 after
-  117 s, Verdict: INCONCLUSIVE (exit 2): unmatched-registers _5083_[0]:data
-  differs, with registers that no name pairs``; ``_5083_`` is ``u_wola.if_i``.
-  Then ``FAIL  .../fault_rtl/ against revision 1's RTL``, make exit 2, 155 s in
-  all.
+- ``make equiv-revision1 REV1_EQUIV_REVISION=1`` keeps the patch's
+  ``REVISION = 1``, so the ID differs. Job ``whole-revision1`` ended undecided
+  after 173 s at ``u_ring_node.rdata_q[4]``, the ID's revision bit, and the
+  target failed (make exit 2).
+- ``make equiv-revision1 REV1_EQUIV_IMPL=...`` with a scratch copy of ``rtl/``
+  in which the WOLA blanks the IF output at once instead of at the next sample 0
+  (the fault now in ``tests/faults/inhibit_at_once.patch``). Job
+  ``whole-revision1`` ended undecided after 117 s at ``u_wola.if_i[0]``, and the
+  target failed.
 
-eqcheck names a real difference here and still ends in exit 2, not 1 (NOT
-EQUIVALENT), because of the 22 unread register bits without a partner. That is
-why only exit 0 with EQUIVALENT passes.
+The checker names the real difference in both and still does not call it
+non-equivalent, because of the 22 unread register bits without a partner. That
+is why only an equivalent verdict with exit 0 passes.
