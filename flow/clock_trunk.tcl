@@ -287,7 +287,7 @@ if {[llength $second_gates] > 0} {
     set start_y [expr {$root_y - 5.44 - 2.72 * $branch}]
     set across [expr {abs($start_x - $end_x)}]
     set down [expr {abs($start_y - $end_y)}]
-    set pairs [expr {max(0, int(ceil(($across + $down) / $::env(CTS_TRUNK_SEGMENT) / 2.0 - 0.5)))}]
+    set pairs [expr {max(0, int(ceil(($across + $down) / $::env(CTS_EARLY_SEGMENT) / 2.0 - 0.5)))}]
     set net $early_root_net
     for {set step 0} {$step <= 2 * $pairs} {incr step} {
       set along [expr {$pairs == 0 ? 0.0 : ($across + $down) * $step / (2.0 * $pairs)}]
@@ -298,7 +298,7 @@ if {[llength $second_gates] > 0} {
       }
       set stage [expr {$step == 2 * $pairs ? "early_$branch" : "early_${branch}_feed_$step"}]
       set segment [expr {$pairs == 0 ? 0.0 : ($across + $down) / (2.0 * $pairs)}]
-      set cell [expr {$step == 0 && $pairs > 0 && $segment <= $::env(CTS_TRUNK_SEGMENT) ? $::env(CTS_EARLY_FEED_CELL) : $trunk_cell}]
+      set cell [expr {$step == 0 && $pairs > 0 && $segment <= $::env(CTS_EARLY_SEGMENT) ? $::env(CTS_EARLY_FEED_CELL) : $trunk_cell}]
       set net [trunk_stage $stage $cell {*}$point $net]
     }
     dict set tap_nets early_$branch $net
@@ -537,13 +537,26 @@ set_cts_config -skip_nets $second_gate_nets
 
 # ROUTING RULE
 
-# The trunk's long nets take double spacing on met3 and met4, which cuts their
-# coupling; a wider wire would add more capacitance than its resistance saves on
-# these driver-limited stages.
-create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
+# The trunk proper, from the core root to the group splitters and along the early
+# branches, takes double width and spacing on met3 and met4. The distribution below
+# it (splitter and tap outputs, delay cells, the early branches' last stages) spreads
+# over a region to many loads, where a wider wire adds load without cutting delay, so
+# it takes the double spacing alone.
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+create_ndr -name clock_distribution -spacing {met3 *2 met4 *2}
+set wide_nets 0
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  set name [$net getName]
+  if {[regexp {^clock_trunk_net_(root|root_.*|repeat_.*|early_root|early_[0-9]+_feed_[0-9]+)$} $name]} {
+    assign_ndr -ndr clock_trunk -net $name
+    incr wide_nets
+  } else {
+    assign_ndr -ndr clock_distribution -net $name
+  }
 }
+puts "clock trunk rule: $wide_nets nets at double width and spacing,\
+  [expr {[llength $trunk_nets] - $wide_nets}] at double spacing"
+
 set_dont_touch [lmap inst $trunk_insts {get_cells [$inst getName]}]
 set_dont_touch [concat [lmap net $trunk_nets {get_nets [$net getName]}] [list $root_net]]
 puts "clock trunk: [llength $trunk_insts] stages, [llength $copied_gates] gate copies, [llength $balance_nets] balance buffers"

@@ -227,7 +227,14 @@ proc held {net} {
   return 0
 }
 
+# A held net over the limit stops the stage, unless signoff/pending lists the miss under
+# the row held-slew; it is then written to the held-slew report, which check-held-slew
+# judges against that row.
+set held_listed [expr {$::env(HELD_SLEW_LISTED) > 0}]
+set held_misses [dict create]
+
 proc mendable {misses} {
+  global held_listed held_misses
   set block [ord::get_db_block]
   set kept {}
   foreach miss $misses {
@@ -237,6 +244,9 @@ proc mendable {misses} {
       lappend kept $miss
     } elseif {$kind eq "slew" && $value <= $::env(SPEC_MAX_SLEW)} {
       puts "held net [[$iterm getNet] getName]: $pin at $value ns, within $::env(SPEC_MAX_SLEW) ns at $corner"
+    } elseif {$held_listed} {
+      puts "held net [[$iterm getNet] getName]: $kind $value at $pin over the limit at $corner, listed as pending"
+      dict set held_misses "$corner $kind $pin" "held net [[$iterm getNet] getName]: $kind $value at $pin at $corner"
     } else {
       error "held net [[$iterm getNet] getName]: $kind $value at $pin over the limit at $corner"
     }
@@ -326,6 +336,13 @@ for {set round 1} {1} {incr round} {
 
   extract eco_slew
 }
+
+set report [open $::env(REPORTS)/held_slew.rpt w]
+dict for {key text} $held_misses {
+  puts $report "FAIL $text"
+}
+puts $report "held slew [dict size $held_misses] misses"
+close $report
 
 lassign [slacks] setup hold
 puts [format "after: setup %.3f ns, hold %.3f ns" $setup $hold]

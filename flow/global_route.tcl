@@ -32,9 +32,25 @@ global_route -end_incremental
 check_placement
 source flow/supplies.tcl
 
-set overflow 0
-if {[file exists $overflow_report]} {
-  set overflow [llength [regexp -all -inline {violation type} [read [open $overflow_report]]]]
+proc overflow_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  return [llength [regexp -all -inline {violation type} [read [open $report]]]]
+}
+
+# The repairs add cells in the crowded bands, and the incremental route may leave an
+# edge or two over there. The whole design is then routed again before it is judged.
+set overflow [overflow_edges $overflow_report]
+if {$overflow > 0} {
+  puts "incremental global route overflow: $overflow edges, routing again"
+  file delete $overflow_report
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -congestion_report_file $overflow_report
+  set overflow [overflow_edges $overflow_report]
 }
 puts "global route overflow: $overflow edges"
 if {$overflow > 0} {

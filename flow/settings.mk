@@ -106,7 +106,8 @@ SCAN_VARS = SCAN_CHAINS SCAN_LOCKUP_CELL
 
 export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1
-PLACE_VARS = PLACE_DENSITY PLACE_SEED
+export IF_REGION_DEPTH = 60
+PLACE_VARS = PLACE_DENSITY PLACE_SEED IF_REGION_DEPTH MACRO_HALO
 
 # REPAIR
 
@@ -140,8 +141,12 @@ export CTS_EARLY_ROOT_CELL = sky130_fd_sc_hd__clkinv_4
 export CTS_EARLY_BRANCHES = 4
 # The first stage of a branch with repeaters stands beside the root and drives only its
 # first segment, so a smaller inverter keeps the clkinv_4's load and slew down, where
-# that segment is no longer than a trunk segment.
+# that segment is no longer than a branch segment.
 export CTS_EARLY_FEED_CELL = sky130_fd_sc_hd__clkinv_8
+# Longest wire of an early branch stage. On the trunk's double-width rule a clkinv_8
+# first stage reached 0.62 ns of slew at ss over a 1 mm segment (run R2-7); at 600 um it
+# stays under 0.4 ns, and the shorter stages of the branch arrive sooner.
+export CTS_EARLY_SEGMENT = 600
 # Taps per region. With three in the middle column one tap drove 20 loads at 0.48 ns of
 # slew at ss (R26), too close to the limit, so the column has four.
 export CTS_TAP_SPLITS = north 3 middle 4 bands 1 upper 2 lower 3
@@ -167,7 +172,7 @@ export CTS_SMALL_BALANCE_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
 # delay at the same drive.
 export CTS_TREE_CELLS = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER CTS_BRANCH_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO \
-  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_EARLY_FEED_CELL CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_CLUSTER_DELAYS CTS_CLUSTER_TOLERANCE CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
+  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_EARLY_FEED_CELL CTS_EARLY_SEGMENT CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_CLUSTER_DELAYS CTS_CLUSTER_TOLERANCE CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
 
 # The specification's targets: skew and insertion in ns for each clock, and the
 # narrowest pulse at the core root.
@@ -230,6 +235,9 @@ export ECO_SLEW_ROUNDS = 4
 export ECO_SLEW_LIMIT = 0.47
 # The specification's limit, which the held nets of the trunk are judged against.
 export SPEC_MAX_SLEW = 0.5
+# A held clock net over the limit stops the slew stage unless signoff/pending lists it
+# under the row held-slew.
+export HELD_SLEW_LISTED := $(shell grep -c '^held-slew ' signoff/pending)
 export ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_SLEW_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
 ECO_SLEW_VARS = ECO_SLEW_CORNERS ECO_SLEW_ROUNDS ECO_SLEW_LIMIT SPEC_MAX_SLEW ECO_SLEW_BUFFER ECO_SLEW_CLOCK_BUFFER DONT_USE ROUTE_SEED FILL_CELLS
