@@ -4,7 +4,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
-  check-clocks check-exceptions check-power-sources equiv scan-sim xsim
+  check-held-slew check-clocks check-trunk check-abstract check-exceptions check-power-sources equiv scan-sim xsim
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -71,6 +71,15 @@ check-slack: $(PLACE_MODES:%=$(REPORTS)/final_%.rpt) flow/check_slack.py signoff
 
 .PHONY: check-slack
 
+# HELD NETS
+
+# Held clock nets over the slew limit, which the slew stage lets pass only while
+# signoff/pending lists them under held-slew.
+check-held-slew: $(FINAL).def flow/check_misses.py signoff/pending
+	$(PYTHON) flow/check_misses.py signoff/pending held-slew held $(REPORTS)/held_slew.rpt
+
+.PHONY: check-held-slew
+
 # CLOCK TREES
 
 # Skew, insertion and root phases against the specification's targets, at every corner.
@@ -105,7 +114,7 @@ STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
 VIEW_SLACK = $(foreach mode,$(MODES),$(foreach corner,slow fast,\
   $(VIEW_CHECK)/project_$(mode)_$(corner).slack $(VIEW_CHECK)/view_$(mode)_$(corner).slack))
 
-check-views: $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/readback_mode_b.log $(VIEW_CHECK)/gds.log $(VIEW_SLACK) \
+check-views: check-abstract $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/readback_mode_b.log $(VIEW_CHECK)/gds.log $(VIEW_SLACK) \
   $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEW_MODE_B_LIBS) $(VIEW_SDCS) $(FINAL).def flow/check_views.py
 	@status=0; \
 	grep -hE '^(netlist|abstract|model)' $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/readback_mode_b.log; \
@@ -126,6 +135,22 @@ check-views: $(VIEW_CHECK)/readback.log $(VIEW_CHECK)/readback_mode_b.log $(VIEW
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL check-views"; exit 1; fi; \
 	echo "PASS check-views"
+
+# The block's abstract (outline, pins, keep-out and obstructions) is release 1.1's, so
+# the chip sees no change in it. The LEF without its antenna lines must equal release
+# 1.1's byte for byte; the antenna figures of each pin follow the wiring behind it and
+# are the new layout's own. That sha256 comes from release 1.1's commit rebuilt with
+# make views (run RB1).
+ABSTRACT_SHA256 = 0f2123f4a054d1a04b9aee26ad7ed57df296847f265cb20f3dc7b13b170f3932
+
+check-abstract: $(VIEWS)/$(DESIGN).lef
+	@sum=$$(grep -v ANTENNA $< | sha256sum | cut -c1-64); \
+	if [ "$$sum" = "$(ABSTRACT_SHA256)" ]; then \
+	  echo "PASS check-abstract: $< without its $$(grep -c ANTENNA $<) antenna lines equals release 1.1's ($$sum)"; \
+	else echo "FAIL check-abstract: $< without its antenna lines has sha256 $$sum, release 1.1's $(ABSTRACT_SHA256)"; \
+	  exit 1; fi
+
+.PHONY: check-abstract
 
 # Warnings of the layout tool that name a view fail the read-back, as errors do.
 $(VIEW_CHECK)/readback.log: $(VIEWS)/$(DESIGN).lef $(VIEW_LIBS) $(VIEWS)/$(DESIGN)_pg.v $(FINAL).def flow/check_views.tcl

@@ -1,4 +1,5 @@
 import argparse
+import re
 import math
 import sys
 import time
@@ -162,12 +163,14 @@ def read_macro_lefs(paths):
 
 class Layout:
 
-    def __init__(self, tech_layers, tech_vias, macros, rule_name, prefix):
+    def __init__(self, tech_layers, tech_vias, macros, rule_name, prefix, stages):
         self.tech_layers = tech_layers
         self.tech_vias = tech_vias
         self.macros = macros
         self.rule_name = rule_name
         self.prefix = prefix
+        self.stage = re.compile(prefix[:-len("net_")] + f"({stages})")
+        self.trunk_name = re.compile(prefix + f"({stages})")
         self.dbu = None
         self.vias = {}
         self.rules = {}
@@ -341,7 +344,7 @@ class Layout:
                 end = parts.index(")", index)
 
                 # A net driven by a trunk stage is a trunk net even if it has been renamed.
-                if (end - index >= 3 and parts[index + 1].startswith("clock_trunk_")
+                if (end - index >= 3 and self.stage.fullmatch(parts[index + 1])
                         and parts[index + 2] in ("X", "Y")):
                     net["driven"] = True
                 index = end + 1
@@ -529,8 +532,8 @@ class Layout:
     def finish_net(self):
         net = self.net
         name = net["name"]
-        is_trunk = not net["special"] and (name.startswith(self.prefix) or net["rule"] == self.rule_name
-                                           or net["driven"])
+        by_name = self.trunk_name.fullmatch(name) is not None
+        is_trunk = not net["special"] and (by_name or net["rule"] == self.rule_name or net["driven"])
         # Routed wires run half their width past each point.
         segments = []
         for layer, x1, y1, ext1, x2, y2, ext2, taper in net["wires"]:
@@ -548,7 +551,7 @@ class Layout:
                              "taper": taper, "start": (x1, y1)})
         if is_trunk:
             self.trunk[name] = {"rule": net["rule"], "segments": segments, "shapes": net["shapes"],
-                                "by_name": name.startswith(self.prefix), "driven": net["driven"]}
+                                "by_name": by_name, "driven": net["driven"]}
         else:
             for segment in segments:
                 self.add_other(segment["layer"], segment["rect"], name, 0)
@@ -694,6 +697,12 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEFs for pins and obstructions")
     parser.add_argument("--rule", default="clock_trunk")
     parser.add_argument("--prefix", default="clock_trunk_net_")
+    # The trunk runs from the core root to the group splitters and along the early
+    # branches' feeds; the splitter and tap outputs below it are distribution.
+    parser.add_argument("--taper-limit", type=float, default=2.0,
+                        help="longest tapered stub, in um, taken as pin access")
+    parser.add_argument("--stages", default=r"root|root_.*|repeat_.*|early_root|early_[0-9]+_feed_[0-9]+",
+                        help="stage names of the trunk, after the prefix")
     args = parser.parse_args()
     started = time.time()
 
@@ -703,7 +712,7 @@ def main():
             if layer not in tech_layers or tech_layers[layer]["width"] is None or not tech_layers[layer]["spacing"]:
                 raise Unparsed(f"{args.tech_lef}: no minimum width or spacing for {layer}")
         macros = read_macro_lefs(args.lef)
-        layout = Layout(tech_layers, tech_vias, macros, args.rule, args.prefix)
+        layout = Layout(tech_layers, tech_vias, macros, args.rule, args.prefix, args.stages)
         layout.read(args.def_file)
     except (Unparsed, OSError) as error:
         print(f"error: {error}")
@@ -741,6 +750,7 @@ def main():
 
     # NETS
 
+    taper_limit = int(round(args.taper_limit * layout.dbu))
     trunk = layout.trunk
     if not trunk:
         problems.append("no trunk nets")
@@ -751,10 +761,17 @@ def main():
         counts = {layer: [0, 0] for layer in LAYERS}
         width_misses = 0
         tapers = 0
+        pin_tapers = 0
         for segment in net["segments"]:
             layer = segment["layer"]
             counts[layer][0] += 1
             counts[layer][1] += segment["length"]
+
+            # The router draws a rule's wire at default width where it meets a pin's via
+            # stack (TAPER). A stub this short is pin access, outside the rule.
+            if segment["taper"] is not None and segment["length"] <= taper_limit:
+                pin_tapers += 1
+                continue
             if segment["width"] < int(round(FACTOR * minimum[layer][0])):
                 width_misses += 1
             if segment["taper"] is not None:
@@ -765,7 +782,8 @@ def main():
         for shape in net["shapes"]:
             if shape[2] == 1 and set(shape[4]) == {"met3", "via3", "met4"}:
                 victims.append((name, shape[0], shape[1], "via " + shape[3]))
-        per_net[name] = {"counts": counts, "width": width_misses, "tapers": tapers, "spacing": 0}
+        per_net[name] = {"counts": counts, "width": width_misses, "tapers": tapers, "pin_tapers": pin_tapers,
+                         "spacing": 0}
         how = [text for text, flag in (("name", net["by_name"]), ("rule", net["rule"] == args.rule),
                                        ("driver", net["driven"])) if flag]
         per_net[name]["how"] = "+".join(how)
@@ -781,7 +799,8 @@ def main():
         met3, met4 = entry["counts"]["met3"], entry["counts"]["met4"]
         print(f"{name}: found by {entry['how']}, rule {trunk[name]['rule'] or 'none'}, met3 {met3[0]} segments "
               f"{met3[1] / layout.dbu:.2f} um, met4 {met4[0]} segments {met4[1] / layout.dbu:.2f} um, "
-              f"width misses {entry['width']} ({entry['tapers']} tapered), spacing misses {entry['spacing']}")
+              f"width misses {entry['width']} ({entry['tapers']} tapered), spacing misses {entry['spacing']}, "
+              f"pin access stubs {entry['pin_tapers']}")
 
     misses.sort(key=lambda miss: (miss[0], miss[1], miss[2]))
     for miss in misses[:MISS_LINES]:
@@ -808,6 +827,8 @@ def main():
           "that leave met3 and met4 and the patches beside them, where the net goes down to its pins")
     total = {layer: sum(entry["counts"][layer][1] for entry in per_net.values()) / layout.dbu for layer in LAYERS}
     width_total = sum(entry["width"] for entry in per_net.values())
+    stubs = sum(entry["pin_tapers"] for entry in per_net.values())
+    print(f"pin access stubs: {stubs} tapered segments of at most {args.taper_limit} um left out of width and spacing")
     print(f"trunk nets {len(trunk)}, met3 {total['met3']:.2f} um, met4 {total['met4']:.2f} um, "
           f"width misses {width_total}, spacing misses {len(misses)}")
     print(f"read and checked in {time.time() - started:.0f} s")
