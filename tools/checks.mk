@@ -27,7 +27,10 @@ $(ROUTED_NETLIST): $(BUILD)/final/$(DESIGN).def ;
 EQUIV_REFERENCE = $(BUILD)/equiv/reference
 EQUIV_CLOCKS = samp_a samp_b pkt_clk ring_clk scan_clk
 EQUIV_SCAN_OUTPUTS = scan_out
-EQUIV_BUDGET ?= 400
+
+# The budget is wall time for each netlist. Revision 2's routed netlist took 330 s
+# with another layout run on the machine, and 400 s ran out with two.
+EQUIV_BUDGET ?= 900
 
 $(EQUIV_REFERENCE)/ref.v: $(RTL) $(SRAM_LIBS)
 	@mkdir -p $(@D)
