@@ -78,12 +78,13 @@ models are run-time copies with their per-access messages turned off.
 Results
 -------
 
-The netlist run is on the release layout (run R30, commit ``d3f216b``), the
-netlist ``build/final/sfb.v`` of that build (sha256 ``53d756a0d2c99c52``), with
-the testbench and the RTL run at the same commit.
-Both runs pass all 32 cases. The netlist run printed exactly the RTL run's
-table, so one table serves for both. The same table came from the layouts of
-R10 (commit ``e84779d``, before the clock trunk) and R22 (commit ``9bb7674``).
+The netlist run is on revision 2's layout (run R2-14, commit ``37defcc``), the
+netlist ``build/final/sfb.v`` of that build (sha256 ``25ad22c5a3e54dc0``), with
+the testbench and the RTL run at the same commit. It took 72 s. Both runs pass
+all 32 cases, and the netlist run printed exactly the RTL run's table, so one
+table serves for both. The same table came from release 1.1's layout (R30,
+commit ``d3f216b``) and from the layouts of R10 and R22, since the inhibit is
+not applied in these cases.
 
 .. csv-table:: Switching cases (times in ns)
    :header: Case, Switch, Offset, Shortest high, Shortest low, Longest low, Resume strobe, Cycles after strobe, Samples compared, Differ, RTL, Netlist
@@ -150,8 +151,8 @@ come from static timing of the routed design, below.
 Root phases on the routed design
 --------------------------------
 
-The clock report of the same layout (R30, extracted parasitics) gives the
-delay of each source edge to the core root. The high phase is the half period
+The clock report of the same layout (R2-14, extracted parasitics) gives the
+delay of each source edge to the core root; release 1.1's R30 is in brackets. The high phase is the half period
 plus the fall delay less the rise delay.
 
 We take both sources at 50 % duty cycle. The plan gives no duty cycle for
@@ -170,51 +171,52 @@ waveform, which is 50 %. This is an assumption of every figure below.
      - Result
    * - A
      - ss
-     - 1.196
-     - 1.182
-     - 4.508
-     - 4.534
+     - 1.190 (1.196)
+     - 1.180 (1.182)
+     - 4.511 (4.508)
+     - 4.531 (4.534)
      - pass
    * - A
      - tt
-     - 0.633
-     - 0.631
-     - 4.519
-     - 4.523
+     - 0.629 (0.633)
+     - 0.632 (0.631)
+     - 4.525 (4.519)
+     - 4.517 (4.523)
      - pass
    * - A
      - ff
-     - 0.419
-     - 0.419
-     - 4.522
-     - 4.520
+     - 0.416 (0.419)
+     - 0.420 (0.419)
+     - 4.525 (4.522)
+     - 4.517 (4.520)
      - pass
    * - B
      - ss
-     - 1.226
-     - 1.215
-     - 5.415
-     - 5.435
+     - 1.208 (1.226)
+     - 1.199 (1.215)
+     - 5.416 (5.415)
+     - 5.434 (5.435)
      - pass
    * - B
      - tt
-     - 0.649
-     - 0.647
-     - 5.422
-     - 5.428
+     - 0.641 (0.649)
+     - 0.639 (0.647)
+     - 5.424 (5.422)
+     - 5.426 (5.428)
      - pass
    * - B
      - ff
-     - 0.429
-     - 0.429
-     - 5.424
-     - 5.426
+     - 0.424 (0.429)
+     - 0.424 (0.429)
+     - 5.425 (5.424)
+     - 5.425 (5.426)
      - pass
 
-The narrowest phase is the mode A high phase at ss, 8 ps above the limit
-(2 ps in R22, 7 ps on the stock tree of R10), since the combine's inverters
-are inv_1. A ``samp_a`` duty cycle below about 49.91 % would take it under
-4.5 ns, so the limit holds only for a source within about 0.09 % of 50 %. The trunk's first stage beside the core root is a clkinv_8
+The narrowest phase is the mode A high phase at ss, 11 ps above the limit in
+R2-14 (8 ps in R30, 2 ps in R22, 7 ps on the stock tree of R10), since the
+combine's inverters are inv_1. A ``samp_a`` duty cycle below about 49.88 % would
+take it under 4.5 ns, so the limit holds only for a source within about 0.12 %
+of 50 %. The trunk's first stage beside the core root is a clkinv_8
 for this reason: with a clkinv_16 the high phase was 4.500 ns.
 
 The latch-based gates pass whole source pulses, so the hand-over adds no

@@ -562,3 +562,43 @@ flow's own reports are the source until the sign-off row.
      - PASS, 4 of 4 jobs EQUIVALENT, 1,427 s; fails with ``REVISION`` 1 kept
        and with the blanking at once (``runs/r2_equiv.rst``)
      - none
+   * - V1
+     - ``ffdb6b9`` and the bench commits after it, working folder
+     - function sign-off of revision 2's merged sources: lock, design, bench,
+       coverage, mutants and the planted faults; no layout
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - bench 19 of 19, coverage 99.7 % / 99.3 %, mutants 28 of 30, faults 9 of
+       9 (``runs/r2_function.rst``)
+     - none
+   * - RB1
+     - ``1f71065`` (release 1.1), a clone, ``make all``
+     - release 1.1 rebuilt from an empty build folder
+     - as S6
+     - as S6
+     - as S6
+     - none
+     - final DEF equal to release 1.1's (``b8e549c3...``); its LEF taken as
+       release 1.1's abstract
+     - R30
+   * - R2-1 to R2-13
+     - ``37defcc`` and the working folder before it
+     - revision 2 from synthesis; see ``runs/r2_layout.rst`` for each run
+     - -0.423 (R2-1) to +0.120 / +1.873 / +0.214 (R2-13)
+     - 0 (R2-13)
+     - +0.127 (R2-13)
+     - 1 edge in R2-4; none from R2-7 on
+     - 0 router violations; core tree misses insertion and skew at ss
+     - 1.39 at global route, 55.5 % planned
+   * - R2-14
+     - ``37defcc``, make all and make check from an empty build folder
+     - R2-13's flow committed; routed, views and clock reports
+     - +0.120 / +1.873 / +0.214
+     - 0
+     - +0.127
+     - none
+     - 0 router violations; insertion 4.694 / 4.713 ns and skew 0.658 ns at
+       ss (pending rows); held tap net slew 0.509 ns
+     - 1.39 at global route, 55.5 % planned
