@@ -84,7 +84,7 @@ Runs
      - strips along the SRAM pin faces of the wide channels kept free, at half
        density and then soft
      - the density limit failed the placement check on the taps; the soft
-       strips stopped the tree builder (CTS-0900); dropped
+       strips stopped the tree builder; dropped
    * - R2-7
      - R2-4, with the whole design routed again where the incremental route
        leaves overflow
@@ -110,15 +110,15 @@ Runs
        latest path
    * - R2-10c, R2-10d
      - two early branches, from a clkinv_4 and from a clkinv_8 on the root
-     - the first stopped the tree builder (CTS-0900); the second gave 4.721 ns
+     - the first stopped the tree builder; the second gave 4.721 ns
        (an SRAM leaf at ``g_hist[7]``, 1.65 ns of leaves), skew 0.623 ns, and
        0.549 ns on a bins gate copy's net
    * - R2-11
      - early branches fed from the splitter nearest their gates
-     - tree builder stopped (CTS-0900)
+     - tree builder stopped
    * - R2-12, R2-12b
      - four taps in the north block
-     - tree builder stopped (CTS-0900)
+     - tree builder stopped
    * - R2-13
      - R2-10, with the slew miss of tap north_1 listed in
        ``signoff/pending`` (row ``held-slew``)
@@ -128,6 +128,12 @@ Runs
      - R2-13's flow committed, built from an empty build folder
      - the same final DEF as R2-13 (sha256 ``1559c7cea702cc53...``), the
        same figures; the source of the README's figures
+   * - R2-15
+     - the tree builder given the nets to build (``-clk_nets``), with the
+       early branches fed from the splitters (working folder)
+     - tree builder stopped, now naming one gate copy's net of the
+       middle column, ``u_carrier_path_u_gate_u_cell_middle_3_1_clock``, whose
+       copy, tap and 97 registers are connected as in passing runs; not taken
 
 Runs on the routed netlist of R2-14
 -----------------------------------
@@ -172,10 +178,12 @@ delays every other cluster to within 0.2 ns of them, so the whole tree comes
 late. Holding the bins in the north block with a region did not work, because
 the layout tool's region keeps every other cell out of it.
 
-The tree builder stopped with CTS-0900 ("the tree does not reach its root") in
-five of the eleven tree variants, with no other message. We have not found what
-triggers it; the variants that stopped differ from ones that passed by one cell
-or one tap.
+The tree builder stopped, unable to join a tree to its root (the message is in
+``tools/README.rst``), in six of the twelve tree variants. Release 1.1's trial A4
+saw the same stop with a gate copy for every 100 registers, and R2-15's message
+names a copy of 97 registers, so small gate copies are the likely trigger; the
+variants that stopped differ from ones that passed by one cell or one tap, which
+moves the clusters behind the copies.
 
 RB1: release 1.1 rebuilt
 ------------------------
