@@ -181,9 +181,9 @@ the layout tool's region keeps every other cell out of it.
 The tree builder stopped, unable to join a tree to its root (the message is in
 ``tools/README.rst``), in six of the twelve tree variants. Release 1.1's trial A4
 saw the same stop with a gate copy for every 100 registers, and R2-15's message
-names a copy of 97 registers, so small gate copies are the likely trigger; the
-variants that stopped differ from ones that passed by one cell or one tap, which
-moves the clusters behind the copies.
+names a copy of 97 registers. Copies of 100 to 200 registers come out of every
+variant, though, passing ones too, so the trigger is not found. The variants that
+stopped differ from ones that passed by one cell or one tap.
 
 RB1: release 1.1 rebuilt
 ------------------------
