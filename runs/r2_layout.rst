@@ -163,6 +163,26 @@ Runs on the routed netlist of R2-14
        slack, check-trunk, check-abstract pass; check-clocks and
        check-held-slew pass on their pending rows
 
+S11: whole sign-off on R2-14
+----------------------------
+
+``signoff run -j 6 signoff/sfb.toml --out build/signoff/s11`` on the build of
+R2-14 (commit ``0263502``), for information and not recorded, ended SIGNOFF FAIL
+after 69 minutes: 27 checks passed (among them DRC, LVS, antenna, slack in every
+mode and corner, equivalence, clocks, IR drop, power, gate-level simulation,
+mutants and the 9 planted faults), and three failed:
+
+- electrical: 25 pins over 0.5 ns of slew at ss in each mode, worst 0.540 ns at
+  ``u_carrier_path.u_gate.u_cell/CLK`` on tap net north_1;
+- rtl: 306 of 13,090 registers' next states and 25 of 804 SRAM inputs differ
+  from the RTL, with 7,563 registers of the RTL without a partner, while the
+  equivalence check passed;
+- record: 2 of 20 figures differ from the recorded ones, which are release
+  1.1's (excepted endpoints 18,329 against 18,331, wire 5.88 m against 6.56 m).
+
+Its figures: setup +0.238 ns, hold +0.125 ns, 83,430 cells, 1.371 mm2 of cells,
+161.8 mW at the workload.
+
 Causes
 ------
 

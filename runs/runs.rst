@@ -602,3 +602,13 @@ flow's own reports are the source until the sign-off row.
      - 0 router violations; insertion 4.694 / 4.713 ns and skew 0.658 ns at
        ss (pending rows); held tap net slew 0.509 ns
      - 1.39 at global route, 55.5 % planned
+   * - S11
+     - ``0263502``, the build of R2-14, ``signoff run`` (not recorded)
+     - whole sign-off of revision 2, for information
+     - +0.238 (sign-off's worst)
+     - 0
+     - +0.125
+     - none
+     - SIGNOFF FAIL, 27 passed; electrical (0.540 ns slew on one tap net), rtl
+       (306 registers, 25 SRAM inputs) and record failed
+     - 1.371
