@@ -10,7 +10,7 @@ RTL, the ID constant aside, from a reset of the register file on. The reference
 is built in the build folder from ``rtl/`` and ``eco/rtl.patch`` of commit
 ``8fa4ea03e49bd969e1d42ec38c6c42074a90111a`` (``8fa4ea0``), with the patch's
 ``REVISION = 1`` set to 2 (``REV1_EQUIV_REVISION``); after that the two texts
-differ in ``sfb_regfile.sv`` alone. The command, on commit ``9680b14`` with
+differ in ``sfb_regfile.sv`` alone. The command, on commit ``1363180`` with
 ``build`` linked to a folder outside the clone::
 
   make equiv-revision1 THREADS=4

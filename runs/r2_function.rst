@@ -4,7 +4,7 @@ V1: function sign-off of revision 2's sources
 Run V1 verifies the merged transmit inhibit (commit ``ffdb6b9``, revision 2, ``ID``
 ``0x5FB0_0026`` at overlap 6) from the interface note (Transmit inhibit, Registers) and
 the plan, on the sources alone. It was run in a clone of ``main`` with 6 threads at most,
-on the bench and fault commits that follow ``ffdb6b9`` (``6781874`` to ``2e9d9f2``).
+on the bench and fault commits that follow ``ffdb6b9`` (``fa4ba4b`` to ``744fb5a`` on main).
 
 What the merged tree did before V1's changes
 --------------------------------------------

@@ -551,7 +551,7 @@ flow's own reports are the source until the sign-off row.
        1,268 s
      - ECO3
    * - EQ3
-     - ``9680b14``, working folder, ``make equiv-revision1 THREADS=4``
+     - ``1363180``, working folder, ``make equiv-revision1 THREADS=4``
      - proof of revision 2's RTL against revision 1's patched RTL of
        ``8fa4ea0`` (``REVISION`` set to 2), through netlists of the merged RTL,
        ``sfb_regfile`` proved alone from reset; no layout
