@@ -73,8 +73,8 @@ check-slack: $(PLACE_MODES:%=$(REPORTS)/final_%.rpt) flow/check_slack.py signoff
 
 # HELD NETS
 
-# Held clock nets over the slew limit, which the slew stage lets pass only while
-# signoff/pending lists them under held-slew.
+# Held clock nets over the slew or load limit, which the slew stage lets pass only where
+# an item of the row held-slew in signoff/pending names them.
 check-held-slew: $(FINAL).def flow/check_misses.py signoff/pending
 	$(PYTHON) flow/check_misses.py signoff/pending held-slew held $(REPORTS)/held_slew.rpt
 
@@ -83,6 +83,7 @@ check-held-slew: $(FINAL).def flow/check_misses.py signoff/pending
 # CLOCK TREES
 
 # Skew, insertion and root phases against the specification's targets, at every corner.
+# Each miss must be named by an item of the row clock-tree in signoff/pending.
 check-clocks: $(CLOCK_REPORTS) flow/check_misses.py signoff/pending
 	$(PYTHON) flow/check_misses.py signoff/pending clock-tree clocks $(CLOCK_REPORTS)
 
