@@ -106,7 +106,7 @@ $(eval $(call stage,14_detail_route,$(BUILD)/13_antenna.odb,detail_route,$(DETAI
 $(eval $(call stage,15_fill,$(BUILD)/14_detail_route.odb,fill,$(FILL_VARS)))
 $(eval $(call stage,16_eco,$(BUILD)/15_fill.odb $(SDC_FILES),eco,$(ECO_VARS)))
 $(eval $(call stage,17_eco_shift,$(BUILD)/16_eco.odb $(SDC_FILES) flow/eco.tcl,eco_shift,$(ECO_VARS)))
-$(eval $(call stage,18_eco_slew,$(BUILD)/17_eco_shift.odb $(SDC_FILES),eco_slew,$(ECO_SLEW_VARS) HELD_SLEW_LISTED))
+$(eval $(call stage,18_eco_slew,$(BUILD)/17_eco_shift.odb $(SDC_FILES),eco_slew,$(ECO_SLEW_VARS) HELD_SLEW_ITEMS))
 $(eval $(call stage,19_spacing,$(BUILD)/18_eco_slew.odb,eco_spacing,$(SPACING_VARS)))
 
 # FINAL LAYOUT

@@ -227,14 +227,16 @@ proc held {net} {
   return 0
 }
 
-# A held net over the limit stops the stage, unless signoff/pending lists the miss under
-# the row held-slew; it is then written to the held-slew report, which check-held-slew
-# judges against that row.
-set held_listed [expr {$::env(HELD_SLEW_LISTED) > 0}]
-set held_misses [dict create]
+# A held net over the limit stops the stage, unless an item of the row held-slew in
+# signoff/pending names its pin, or the net alone, with the corner and the quantity, and
+# the measured figure is no worse than the item's. Such a miss goes to the held-slew
+# report, which check-held-slew judges against the same row. The report holds the held
+# misses of the last call only, that is of the layout as saved.
+set held_items [dict create {*}$::env(HELD_SLEW_ITEMS)]
 
 proc mendable {misses} {
-  global held_listed held_misses
+  global held_items held_misses
+  set held_misses [dict create]
   set block [ord::get_db_block]
   set kept {}
   foreach miss $misses {
@@ -242,14 +244,28 @@ proc mendable {misses} {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![held [$iterm getNet]]} {
       lappend kept $miss
-    } elseif {$kind eq "slew" && $value <= $::env(SPEC_MAX_SLEW)} {
-      puts "held net [[$iterm getNet] getName]: $pin at $value ns, within $::env(SPEC_MAX_SLEW) ns at $corner"
-    } elseif {$held_listed} {
-      puts "held net [[$iterm getNet] getName]: $kind $value at $pin over the limit at $corner, listed as pending"
-      dict set held_misses "$corner $kind $pin" "held net [[$iterm getNet] getName]: $kind $value at $pin at $corner"
-    } else {
-      error "held net [[$iterm getNet] getName]: $kind $value at $pin over the limit at $corner"
+      continue
     }
+    set net [[$iterm getNet] getName]
+    if {$kind eq "slew" && $value <= $::env(SPEC_MAX_SLEW)} {
+      puts "held net $net: $pin at $value ns, within $::env(SPEC_MAX_SLEW) ns at $corner"
+      continue
+    }
+    set figure ""
+    foreach name [list "$net $pin $corner $kind" "$net $corner $kind"] {
+      if {[dict exists $held_items $name]} {
+        set figure [dict get $held_items $name]
+        break
+      }
+    }
+    if {$figure eq ""} {
+      error "held net $net: $kind $value at $pin over the limit at $corner, not listed as pending"
+    }
+    if {$value > $figure} {
+      error "held net $net: $kind $value at $pin at $corner, over the $figure listed as pending"
+    }
+    puts "held net $net: $kind $value at $pin over the limit at $corner, listed as pending at $figure"
+    dict set held_misses "$corner $kind $pin" "held net $net: $kind $value at $pin at $corner"
   }
   return $kept
 }

@@ -235,9 +235,13 @@ export ECO_SLEW_ROUNDS = 4
 export ECO_SLEW_LIMIT = 0.47
 # The specification's limit, which the held nets of the trunk are judged against.
 export SPEC_MAX_SLEW = 0.5
-# A held clock net over the limit stops the slew stage unless signoff/pending lists it
-# under the row held-slew.
-export HELD_SLEW_LISTED := $(shell grep -c '^held-slew ' signoff/pending)
+# A held clock net over the limit stops the slew stage unless an item of the row
+# held-slew in signoff/pending names it and the measured figure is no worse than the
+# item's. The items come as a Tcl dict of names and figures, and the stage key holds them.
+export HELD_SLEW_ITEMS := $(shell $(PYTHON) flow/check_misses.py --items signoff/pending held-slew)
+ifneq ($(.SHELLSTATUS),0)
+$(error the items of the row held-slew in signoff/pending can't be read)
+endif
 export ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_SLEW_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
 ECO_SLEW_VARS = ECO_SLEW_CORNERS ECO_SLEW_ROUNDS ECO_SLEW_LIMIT SPEC_MAX_SLEW ECO_SLEW_BUFFER ECO_SLEW_CLOCK_BUFFER DONT_USE ROUTE_SEED FILL_CELLS
