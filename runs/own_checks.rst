@@ -454,3 +454,62 @@ The padding holds at most two sites beside each of the 67 and2_0, 168 um² in al
 The placer keeps a padded cell's neighbours in its own row only, so a pair across a
 row boundary would not be parted by it, and the check is then the only guard. The
 rows hold no mirrored cell, so the 216 mirrored pairs are checked but not padded.
+
+Pending items
+-------------
+
+``check-clocks`` and ``check-held-slew`` used to ask only whether the row of their
+key was in ``signoff/pending``, and then passed every miss of every report. A mode A
+report at ss with the core root's high phase at 4.480 ns and a ``pkt_clk`` skew of
+0.950 ns gave ``clock-tree: 2 misses, listed in 1 reports``, exit 0, and a held-slew
+report with a trunk net at 0.810 ns of slew and a load miss on another trunk net
+passed the same way. The slew stage let any held net through at any figure while the
+row ``held-slew`` was there.
+
+The rows now name their misses as items (README, Building and testing), and the
+checks and the slew stage pass a miss only where an item names it and the measured
+figure is no worse than the item's. We ran ``flow/check_misses.py`` by hand, as the two
+targets call it, on reports written in the format of the clock report and the slew
+stage. The reports with R2-14's misses (core insertion 4.694 and 4.713 ns and skew
+0.658 ns at ss in both modes, tap net north_1 at 0.509 ns) pass with the rewritten
+rows: ``clock-tree: 4 misses, each within its item, in 6 reports`` and ``held-slew:
+1 misses, each within its item, in 1 reports``. Each bad input below fails with exit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the mode A report at ss above, alone
+     - ``slow mode_a pkt_clk: skew 0.950 ns over 0.800: no item of clock-tree names
+       it``, the same for the root high phase, and each of the four items ``misses
+       no more``
+   * - the held-slew report above
+     - ``no item of held-slew names it`` for both nets
+   * - R2-14's reports with those two clock misses added, and a second pin of tap
+       net north_1 at 0.503 ns
+     - ``no item ... names it`` on the three new misses alone
+   * - mode B insertion 4.720 ns, tap net north_1 at 0.510 ns
+     - ``worse than the 4.713 of item 'core mode_b slow insertion'``, and the same
+       against 0.509
+   * - a ``no arrival`` line, a skew written ``0.658ns``, a slew written ``0.5e0``
+     - ``unparsed miss`` on each
+   * - every report met, ``held slew 0 misses``
+     - every item ``misses no more``, and ``nothing that clock-tree names misses:
+       remove the row`` (held-slew the same)
+   * - mode B insertion met at ss, the rest as R2-14
+     - ``item 'core mode_b slow insertion' of clock-tree misses no more``
+   * - a report without its summary line, one whose summary counts 3 misses for 2,
+       and a missing report
+     - ``has no summary line``, ``lists 2 misses, and its summary 3``, ``can't be
+       read``
+   * - the held-slew row without its list, and an item without its unit
+     - ``the row held-slew must name its items once``, ``no figure before the
+       unit``; the makefiles stop on the same row, since they read the slew stage's
+       items from it
+
+The slew stage was not run. Its judgement of the held nets was run in OpenROAD on
+pins and nets set up in Tcl, with the stage's own code read from the script. With the
+row as committed, tap net north_1 passes at 0.509 ns at the named pin and stops the
+stage at 0.510 ns, at another pin of the net, at the typical corner, and as a load
+miss. Another trunk net at 0.810 ns stops it, as every held net does without the row.
