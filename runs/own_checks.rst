@@ -513,3 +513,13 @@ pins and nets set up in Tcl, with the stage's own code read from the script. Wit
 row as committed, tap net north_1 passes at 0.509 ns at the named pin and stops the
 stage at 0.510 ns, at another pin of the net, at the typical corner, and as a load
 miss. Another trunk net at 0.810 ns stops it, as every held net does without the row.
+
+``check-slack`` had the same fault: any negative slack passed while a row
+``routed-slack`` existed. Its row now names its misses as
+``MODE CORNER setup|hold FIGURE ns`` items, and a miss passes only where an item
+names it and the slack is no worse. Run by hand on two reports in the flow's format
+(mode A met, mode B at -0.020 ns setup at ss): with no row, ``no item of routed-slack
+names it``, exit 1; with the item at -0.020 ns, ``slack: 1 misses, each within its
+item``, exit 0; with the item at -0.010 ns, ``worse than the -0.010 of its item``,
+exit 1; with an item for mode A alone, the unnamed miss and ``misses no more``, exit
+1; a line ``corner slow: setup x ns ...``, ``unparsed line``, exit 1.
