@@ -109,7 +109,8 @@
       "+test=resets +reset=pkt",
       "+test=resets +reset=ring",
       "+test=resets +reset=min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=start_b"
     ]
   },
   "spec": "doc/plan.rst",

@@ -81,6 +81,7 @@ module sfb_tb;
   real period_ring = 40.0;
   real period_scan = 40.0;
   real watchdog_us = 4000.0;
+  bit reset_exact = 1'b0;
 
   // CLOCKS
 
@@ -924,8 +925,16 @@ module sfb_tb;
       pkt_rst_n = 1'b0;
       ring_rst_n = 1'b0;
       clocks_go = 1'b1;
-      #(random_real(400.0, 520.0));
-      power_release();
+      // shortest legal hold, all released together
+      if (reset_exact) begin
+        #320.0;
+        core_rst_n = 1'b1;
+        pkt_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+      end else begin
+        #(random_real(400.0, 520.0));
+        power_release();
+      end
       waited = 0;
       while (pulse == 0 && ing_ready !== 1'b1 && waited < 64) begin
         @(negedge pkt_clk);
@@ -1515,6 +1524,31 @@ module sfb_tb;
     next_case = following;
   endtask
 
+  // CLOCK SELECT BEFORE THE FIRST STROBE
+
+  localparam real SELECT_QUIET_NS = 5000.0;
+
+  // CLK_SEL set while the data path waits for its first strobe. No strobe is sent for
+  // SELECT_QUIET_NS, and the last STATUS read starts after that.
+  task automatic select_before_start();
+    logic [31:0] status;
+    realtime written;
+    int reads;
+    bit last;
+    reg_write(ADDR_CLK_SEL, 32'h1);
+    written = $realtime;
+    reads = 0;
+    do begin
+      last = $realtime >= written + SELECT_QUIET_NS;
+      reg_read(ADDR_STATUS, status);
+      reads++;
+      expect_equal(status, {28'h0, STATUS_WAITING | STATUS_SOURCE},
+                   $sformatf("STATUS %0.0f ns after the CLK_SEL write, no strobe yet", $realtime - written));
+    end while (!last);
+    $display("%s: CLK_SEL 1 written before the first strobe, %0d STATUS reads in %0.0f ns, last 0x%08h", now(),
+             reads, $realtime - written, status);
+  endtask
+
   // HOOKS
 
   task automatic run_hook(input int hook);
@@ -1536,6 +1570,14 @@ module sfb_tb;
       test_mode_access();
     else if (test_name == "inhibit" && hook == 1)
       inhibit_reset_restart("inhibit_2");
+    else if (test_name == "start_b" && hook == 1)
+      select_before_start();
+    else if (test_name == "start_b" && hook == 2) begin
+      hold_resets(1'b1, 1'b0, 1'b0, 320.0);
+      wait_ring_cycles(16);
+      framer_clear();
+      next_case = "start_b_2";
+    end
     else
       fail($sformatf("case %s: no hook %0d in run %s", case_name, hook, test_name));
   endtask
@@ -1776,6 +1818,7 @@ module sfb_tb;
     trace_packets = $test$plusargs("trace_packets");
     if ($value$plusargs("period_ns=%f", period_ns))
       period_a = period_ns;
+    reset_exact = test_name == "start_b";
     rng_state = rng_state ^ (seed * 32'h0101_0101) ^ 32'h5A5A_0F0F;
     framer_rng_state = framer_rng_state ^ (seed * 32'h0011_0011);
     void'(random32());
@@ -1797,6 +1840,7 @@ module sfb_tb;
       end
       "switch", "playout", "errors", "registers": next_case = test_name;
       "inhibit": next_case = "inhibit_1";
+      "start_b": next_case = "start_b_1";
       "loops": next_case = "loops_1";
       "resets": begin
         case (reset_name)

@@ -930,8 +930,35 @@ def inhibit(rng):
     return cases
 
 
+def start_b(rng):
+    """CLK_SEL set while the data path waits for its first strobe, once after power-on and once
+    after a core reset, which returns the core to samp_a."""
+    cases = []
+    carrier = 9
+    frames = 16
+    extra = FRAMES_PER_ACCESS * 10 + 8
+    for index in (1, 2):
+        config = model.Config()
+        config.set_carrier(carrier, mod=0, bin=rng.randrange(model.BINS), rate=0x200000, fine=rng.getrandbits(16))
+        case = Case(f"start_b_{index}", config)
+        case.configure()
+        schedule(case, rng, carrier, frames + extra, [24])
+        case.step(OP_PREFILL)
+        case.read(ADDR_STATUS, STATUS_WAITING)
+        case.step(OP_HOOK, value=1)
+        case.step(OP_START, value=1)
+        case.step(OP_FINISH)
+        result, stable = case.run_model(frames, extra)
+        case.read(ADDR_CLK_SEL, 1)
+        post_checks(case, result, stable, [carrier], frames, extra, STATUS_RUNNING | STATUS_SOURCE)
+        if index == 1:
+            case.step(OP_HOOK, value=2)
+        cases.append(case)
+    return cases
+
+
 GENERATORS = (workload, switch, playout, errors, registers, loops, resets_core, resets_pkt, resets_ring, resets_min,
-              inhibit)
+              inhibit, start_b)
 
 
 def main():
