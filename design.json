@@ -110,7 +110,8 @@
       "+test=resets +reset=ring",
       "+test=resets +reset=min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=start_b"
+      "+test=start_b",
+      "+test=resets +reset=core_ingress"
     ]
   },
   "spec": "doc/plan.rst",

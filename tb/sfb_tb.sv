@@ -570,6 +570,10 @@ module sfb_tb;
   always @(posedge samp_a) rise_a = $realtime;
   always @(posedge samp_b) rise_b = $realtime;
 
+  realtime rise_pkt = -1.0;
+
+  always @(posedge pkt_clk) rise_pkt = $realtime;
+
   always @(if_valid or if_frame or if_i or if_q) begin : output_change
     realtime changed;
     changed = $realtime;
@@ -1549,6 +1553,92 @@ module sfb_tb;
              reads, $realtime - written, status);
   endtask
 
+  // CORE RESETS UNDER FULL-RATE INGRESS
+
+  localparam int READY_RESETS = 8;
+  localparam int READY_PAYLOAD = 40;
+
+  // ing_ready is sampled 0.1 ns ahead of each rising pkt_clk edge, which gives the value that the
+  // edge takes whatever order the simulator runs that edge's processes in.
+  task automatic ready_in_core_reset(output int edges, output int high, output int taken, output string which);
+    edges = 0;
+    high = 0;
+    taken = 0;
+    which = "";
+    wait_until(rise_pkt + period_pkt - 0.1);
+    while (core_rst_n === 1'b0) begin
+      edges++;
+      if (ing_ready !== 1'b0) begin
+        high++;
+        if (ing_valid === 1'b1)
+          taken++;
+        which = {which, $sformatf(" %0d", edges)};
+      end
+      #(period_pkt);
+    end
+  endtask
+
+  // Each reset falls at its own offset between two pkt_clk edges, with the data path running and
+  // the framer offering a packet word in every cycle.
+  task automatic core_resets_full_rate();
+    logic [7:0] carrier;
+    real offset;
+    real limit;
+    longint released;
+    int edges;
+    int high;
+    int taken;
+    string which;
+    framer_gap_percent = 0;
+    for (int k = 0; k < READY_RESETS; k++) begin
+      carrier = 8'(4 * k + 2);
+
+      // data path running
+      reg_write(ADDR_CFG + carrier, 32'h0000_0001);
+      monitor_restart();
+      out_expect_low = 1'b0;
+      strobes_begin(1'b0);
+      limit = $realtime + 4000.0;
+      while (!out_running && $realtime < limit)
+        @(negedge pkt_clk);
+
+      // packet in flight
+      framer_clear();
+      probe_packet(int'(carrier), READY_PAYLOAD);
+      repeat (12) @(negedge pkt_clk);
+      checks++;
+      if (!(out_running && framer_in_packet && ing_valid))
+        fail($sformatf("core reset %0d: data path running %0b, packet in flight %0b", k, out_running,
+                       framer_in_packet && ing_valid));
+
+      // reset between two edges
+      offset = 1.0 + 14.0 * (real'(k) + random_real(0.0, 1.0)) / real'(READY_RESETS);
+      @(posedge pkt_clk);
+      #(offset);
+      fork
+        hold_resets(1'b1, 1'b0, 1'b0, 320.0);
+        ready_in_core_reset(edges, high, taken, which);
+      join
+      checks++;
+      if (edges != int'(320.0 / period_pkt))
+        fail($sformatf("core reset %0d: %0d pkt_clk edges seen in the reset, expected %0d", k, edges,
+                       int'(320.0 / period_pkt)));
+      else if (high != 0)
+        fail($sformatf("core reset %0d, %0.1f ns after a pkt_clk edge: ing_ready high at edges%s of %0d, %0d words taken",
+                       k, offset, which, edges, taken));
+      else
+        $display("%s: core reset %0d, %0.1f ns after a pkt_clk edge: ing_ready low at all %0d edges", now(), k,
+                 offset, edges);
+
+      // port back after the release
+      released = pkt_cycle;
+      framer_words = 0;
+      check_first_transfer(released);
+      framer_drain();
+    end
+    framer_gap_percent = 10;
+  endtask
+
   // HOOKS
 
   task automatic run_hook(input int hook);
@@ -1818,7 +1908,7 @@ module sfb_tb;
     trace_packets = $test$plusargs("trace_packets");
     if ($value$plusargs("period_ns=%f", period_ns))
       period_a = period_ns;
-    reset_exact = test_name == "start_b";
+    reset_exact = test_name == "start_b" || (test_name == "resets" && reset_name == "core_ingress");
     rng_state = rng_state ^ (seed * 32'h0101_0101) ^ 32'h5A5A_0F0F;
     framer_rng_state = framer_rng_state ^ (seed * 32'h0011_0011);
     void'(random32());
@@ -1847,6 +1937,12 @@ module sfb_tb;
           "core": next_case = "resets_core_1";
           "pkt": next_case = "resets_pkt";
           "ring": next_case = "resets_ring";
+          "core_ingress": begin
+            core_resets_full_rate();
+            framer_clear();
+            wait_ring_cycles(16);
+            next_case = "resets_core_3";
+          end
           "min": begin
             reset_sweep();
             framer_clear();
