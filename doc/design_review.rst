@@ -124,11 +124,13 @@ copies of the released sources, which revision 2 holds as ordinary source.
        while the parser was running, and a core reset dropped
        ``ing_ready`` at any point of the pkt_clk period.
      - serious
-     - A reset reaches another domain only as a synchronised level. Each
-       side clears its own pointer synchronously, and the minimum reset
-       length lets every domain see it.
+     - A reset reaches another domain as a synchronised level, and a port
+       that must refuse transfers at once has a synchroniser of the other
+       domain's reset port of its own (the ingress for the core reset).
+       Each side clears its own pointer synchronously, and the minimum
+       reset length lets every domain see it.
      - sign-off ``crossings`` (reset scheme); main bench ``+test=resets``
-       runs
+       runs, ``+test=resets +reset=core_ingress`` for ``ing_ready``
    * - S3
      - A clock switch cut a frame short, so the IFFT took 40 of 64 points
        and history words 20 to 31 kept an old pair for 12 frames.

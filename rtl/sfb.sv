@@ -45,6 +45,7 @@ module sfb #(
   logic pkt_rst_sync_n;
   logic ring_rst_sync_n;
   logic ring_core_rst_n;
+  logic pkt_core_rst_n;
   logic mux_sel;
   logic a_on;
   logic b_on;
@@ -68,7 +69,8 @@ module sfb #(
     .core_rst_sync_n (core_rst_sync_n),
     .pkt_rst_sync_n  (pkt_rst_sync_n),
     .ring_rst_sync_n (ring_rst_sync_n),
-    .ring_core_rst_n (ring_core_rst_n)
+    .ring_core_rst_n (ring_core_rst_n),
+    .pkt_core_rst_n  (pkt_core_rst_n)
   );
 
   // FRAME TIMING
@@ -189,19 +191,20 @@ module sfb #(
   logic        pkt_down;
 
   sfb_ingress u_ingress (
-    .pkt_clk    (pkt_root),
-    .pkt_rst_n  (pkt_rst_sync_n),
-    .ing_data   (ing_data),
-    .ing_valid  (ing_valid),
-    .ing_first  (ing_first),
-    .ing_last   (ing_last),
-    .ing_ready  (ing_ready),
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .word_valid (word_valid),
-    .word       (word),
-    .word_pop   (word_pop),
-    .pkt_down   (pkt_down)
+    .pkt_clk        (pkt_root),
+    .pkt_rst_n      (pkt_rst_sync_n),
+    .core_rst_pkt_n (pkt_core_rst_n),
+    .ing_data       (ing_data),
+    .ing_valid      (ing_valid),
+    .ing_first      (ing_first),
+    .ing_last       (ing_last),
+    .ing_ready      (ing_ready),
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .word_valid     (word_valid),
+    .word           (word),
+    .word_pop       (word_pop),
+    .pkt_down       (pkt_down)
   );
 
   logic [223:0] rd_ptr_all;

@@ -18,7 +18,8 @@ module sfb_clocking (
   output logic core_rst_sync_n,
   output logic pkt_rst_sync_n,
   output logic ring_rst_sync_n,
-  output logic ring_core_rst_n
+  output logic ring_core_rst_n,
+  output logic pkt_core_rst_n
 );
 
   logic a_root;
@@ -104,6 +105,14 @@ module sfb_clocking (
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ring_core_rst_n)
+  );
+
+  // The ingress drops ing_ready with the core reset itself, not a cycle of its own clock later.
+  sfb_reset_sync u_pkt_core_reset (
+    .clk       (pkt_root),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (pkt_core_rst_n)
   );
 
 endmodule

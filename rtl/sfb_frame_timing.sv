@@ -28,6 +28,8 @@ module sfb_frame_timing (
   logic   frame_end;
   logic   switch_due;
   logic   target_seen;
+  logic   started_q;     // data path has run since the core reset
+  logic   start_switch;
 
   // PORT REGISTER
 
@@ -69,6 +71,9 @@ module sfb_frame_timing (
   assign switch_due = frame_end && (clk_sel_seen != mux_sel);
   assign target_seen = mux_sel ? (b_seen && !a_seen) : (a_seen && !b_seen);
 
+  // Before the first start the data path holds no frame, so a new select is applied at once.
+  assign start_switch = !started_q && (clk_sel_seen != mux_sel);
+
   // A strobe is on time when the cycle after it would be slot 0, which is where a start puts it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,14 +82,18 @@ module sfb_frame_timing (
       slot <= 5'd0;
       mux_sel <= 1'b0;
       ev_align <= 1'b0;
+      started_q <= 1'b0;
     end else begin
       ev_align <= (state_q == RUN) && strobe_q && !frame_end;
       case (state_q)
         WAIT_STROBE: begin
-          if (strobe_q) begin
+          if (start_switch) begin
+            state_q <= PAUSE;
+          end else if (strobe_q) begin
             state_q <= RUN;
             run <= 1'b1;
             slot <= 5'd0;
+            started_q <= 1'b1;
           end
         end
         RUN: begin

@@ -2,6 +2,7 @@
 module sfb_ingress (
   input  logic        pkt_clk,
   input  logic        pkt_rst_n,
+  input  logic        core_rst_pkt_n,   // core reset, released on pkt_clk
   input  logic [31:0] ing_data,
   input  logic        ing_valid,
   input  logic        ing_first,
@@ -41,6 +42,7 @@ module sfb_ingress (
 
   // WRITE SIDE (pkt_clk)
 
+  logic        write_side_rst_n;
   logic        core_up_pkt;     // core side out of reset, seen on pkt_clk
   logic [4:0]  rptr_gray_pkt;   // read pointer, seen on pkt_clk
   logic        in_valid_q;
@@ -52,13 +54,17 @@ module sfb_ingress (
   logic [4:0]  rptr_bin_pkt;
   logic [4:0]  occupancy_next;
 
+  // A core reset clears the flag and ing_ready as it asserts. The flag rises again only once the
+  // core's own synchronised reset has released.
+  assign write_side_rst_n = pkt_rst_n && core_rst_pkt_n;
+
   sfb_sync #(
     .WIDTH       (1),
     .STAGES      (2),
     .RESET_VALUE (1'b0)
   ) u_core_up_sync (
     .clk   (pkt_clk),
-    .rst_n (pkt_rst_n),
+    .rst_n (write_side_rst_n),
     .d     (rst_n),
     .q     (core_up_pkt)
   );
@@ -116,8 +122,8 @@ module sfb_ingress (
   assign rptr_bin_pkt   = from_gray(rptr_gray_pkt);
   assign occupancy_next = wptr_bin_next + {4'd0, accept} - rptr_bin_pkt;
 
-  always_ff @(posedge pkt_clk or negedge pkt_rst_n) begin
-    if (!pkt_rst_n) begin
+  always_ff @(posedge pkt_clk or negedge write_side_rst_n) begin
+    if (!write_side_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= core_up_pkt && occupancy_next < 5'd16;

@@ -16,6 +16,7 @@ module sfb_ingress_tb;
   logic core_rst_port_n = 1'b0;
   logic pkt_rst_n;
   logic core_rst_n;
+  logic core_rst_pkt_n;
   int   seed;
   int   pkt_offset;
 
@@ -45,6 +46,13 @@ module sfb_ingress_tb;
     .rst_out_n (core_rst_n)
   );
 
+  sfb_reset_sync u_pkt_core_reset (
+    .clk       (pkt_clk),
+    .rst_in_n  (core_rst_port_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_rst_pkt_n)
+  );
+
   // DUT
 
   logic [31:0] ing_data;
@@ -58,19 +66,20 @@ module sfb_ingress_tb;
   logic        pkt_down;
 
   sfb_ingress dut (
-    .pkt_clk    (pkt_clk),
-    .pkt_rst_n  (pkt_rst_n),
-    .ing_data   (ing_data),
-    .ing_valid  (ing_valid),
-    .ing_first  (ing_first),
-    .ing_last   (ing_last),
-    .ing_ready  (ing_ready),
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .word_valid (word_valid),
-    .word       (word),
-    .word_pop   (word_pop),
-    .pkt_down   (pkt_down)
+    .pkt_clk        (pkt_clk),
+    .pkt_rst_n      (pkt_rst_n),
+    .core_rst_pkt_n (core_rst_pkt_n),
+    .ing_data       (ing_data),
+    .ing_valid      (ing_valid),
+    .ing_first      (ing_first),
+    .ing_last       (ing_last),
+    .ing_ready      (ing_ready),
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .word_valid     (word_valid),
+    .word           (word),
+    .word_pop       (word_pop),
+    .pkt_down       (pkt_down)
   );
 
   // SCOREBOARD
