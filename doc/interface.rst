@@ -243,7 +243,12 @@ bits ``[b*j + b - 1 : b*j]``.
      - 6
 
 A packet becomes visible to the carrier's symbol fetch only when its last
-word has been written, so a packet is played whole or not at all.
+word has been written, so a packet is played whole or not at all. It is
+played from its carrier's first slot that begins at least one ``pkt_clk``
+period and six core periods after the ``pkt_clk`` edge that takes its last
+word (seven where a core edge comes too close), and never from a slot that
+begins within one ``pkt_clk`` period and five core periods of that edge.
+Between the two the order is free.
 
 .. list-table:: Packet outcomes
    :header-rows: 1
@@ -272,6 +277,10 @@ word has been written, so a packet is played whole or not at all.
    * - words without ``ing_first`` outside a packet
      - discarded
      - none
+
+A packet counts once. One dropped on a full buffer counts in ``CNT_FULL``
+only, even when a new ``ing_first`` or ``pkt_rst_n`` comes before its last
+word.
 
 After any reset the parser discards words until the next word with
 ``ing_first``, which it parses as a header. A complete packet sent after
@@ -348,17 +357,39 @@ strobe while running is on time when the cycle after it has frame count
 Clock switch
 ------------
 
-Writing ``CLK_SEL`` requests a switch. The core finishes the frame in
+Writing ``CLK_SEL`` with the other source requests a switch, and writing
+the source already in use requests nothing. The core finishes the frame in
 progress, holds the whole data path (its state is kept), and then moves the
 glitch-free mux to the other source. No pulse at the core root is shorter
 than the half period of the faster source. Once the new source runs the
 core, the data path resumes at the next ``frame_strobe``, so the output
-continues with the next sample of the same stream. ``if_valid`` is low from
-the end of the last frame before the switch until the resumed output.
+continues with the next sample of the same stream.
 
-A write of ``CLK_SEL`` during a switch is taken once the switch has finished
-and the data path has resumed, at the next frame end. ``STATUS`` shows the
-source in use.
+The ring node writes ``CLK_SEL`` at the second ``ring_clk`` edge after the
+edge that samples byte 6. Frame timing takes it through a two-flop
+synchroniser, and the data path holds at the end of the first frame whose
+slot 31 begins at or after the second core clock edge after that write (the
+third where the first comes too close). The new source runs the core from
+the sixth core clock edge after the edge that ends the held frame (the
+seventh where an edge of the new source comes too close to the hand-over).
+A strobe registered before that is ignored, and the first one registered
+from then on resumes the data path.
+
+Because the output trails the data path by ``START_LATENCY`` (three frames
+and 16 cycles), ``if_valid`` is low from sample 18 of frame ``f - 3``, ``f``
+being the last frame before the hold, and the output resumes with that
+sample in the second cycle after the one in which the resuming strobe is
+registered.
+
+While the data path waits for its first strobe after a core reset, there is
+no frame to finish, so a write of ``samp_b`` is applied at once. The hold
+comes at the third core clock edge after the node's write (the fourth where
+the first comes too close), and this edge counts as the one that ends the
+held frame above. The first strobe registered once ``samp_b`` runs the core
+starts the data path, and sample 0 of frame 0 appears ``START_LATENCY``
+cycles after it. A write of ``CLK_SEL`` during a switch is taken once the switch has
+finished and the data path has resumed, at the next frame end. ``STATUS``
+shows the source in use.
 
 Register ring
 -------------
@@ -384,7 +415,7 @@ cycle with the strobe low.
      - register address
    * - 3 to 6
      - write data, most significant byte first
-     - read data, or the write data for a write
+     - read data, or the write data for a write; 0 with the error bit
 
 A node that receives a request with hop count 0 executes it and sends the
 response downstream. A request with a nonzero hop count is forwarded with
@@ -395,7 +426,9 @@ response before it sends the next frame.
 
 An access to a core register while the core is in reset, to an unmapped
 address, or a write to a read-only register returns the error bit, with
-read data 0, and changes nothing.
+bytes 3 to 6 at 0 for a write too, and changes nothing. ``ID`` is held in the
+ring node and reads without error while the core is in reset. Every other
+register, ``CLK_SEL`` included, is a core register in this sense.
 
 Registers
 ---------
@@ -425,9 +458,11 @@ Registers
      - ``STATUS``
      - RO
      - ``0x8``
-     - ``[0]`` source in use, ``[1]`` running, ``[2]`` switch in progress,
-       ``[3]`` waiting for a strobe, ``[4]`` output blanked (revisions 1 and 2;
-       reads 0 in revision 0)
+     - ``[0]`` source in use, ``[1]`` running, ``[2]`` switch in progress
+       (from the hold until the new source runs the core), ``[3]`` waiting
+       for a strobe (from then until the resuming strobe, and after a core
+       reset until the first strobe), ``[4]`` output blanked (revisions 1
+       and 2; reads 0 in revision 0)
    * - ``0x03``
      - ``LOOP``
      - RW
@@ -493,7 +528,8 @@ Registers
      - RO
      - 0
      - ``[6:0]`` buffer fill (words), ``[31:16]`` last timestamp error
-       (frames, signed)
+       (frames, signed), kept while the carrier is disabled and cleared by
+       a core reset
 
 Counters saturate at ``0xFFFF``. A write of any value to a counter clears
 it. Unused bits read 0 and ignore writes.
@@ -501,9 +537,14 @@ it. Unused bits read 0 and ignore writes.
 Where requests meet
 -------------------
 
-- A register write to a carrier that is playing takes effect in that
-  carrier's next slot. Changing ``MOD`` or ``BIN`` while ``ENABLE`` is set
-  gives undefined samples on that carrier alone; the others are unaffected.
+- Slot ``n`` is the cycle with frame count ``n``. A write to a carrier's
+  registers or to ``LOOP`` applies from that carrier's first slot after the
+  cycle in which the core executes it (section Transmit inhibit gives that
+  cycle). Changing ``MOD`` or ``BIN`` while ``ENABLE`` is set gives undefined
+  samples on that carrier alone; the others are unaffected.
+- Changing ``MOD`` while ``ENABLE`` is clear and the data path waits, with a
+  word of the carrier partly played, gives undefined samples on that carrier
+  for the rest of that word. The next word plays normally.
 - Clearing ``ENABLE`` empties the carrier's buffer and resets its resampler
   and rotator phase in the carrier's next slot while the data path runs.
   While the data path waits for a strobe, the buffer keeps its words, and a

@@ -138,6 +138,9 @@ Runs
 Runs on the routed netlist of R2-14
 -----------------------------------
 
+All rows ran on R2-14's routed netlist except ``make xsim``, which simulates
+the RTL.
+
 .. list-table::
    :header-rows: 1
 
@@ -151,7 +154,7 @@ Runs on the routed netlist of R2-14
    * - ``make scan-sim``
      - chains traced as stitched (16 chains of 1289 or 1290 flops, 18 lockup
        latches); PASS scan shift, 16 chains, 4,062 cycles
-   * - ``make xsim`` (four-state check)
+   * - ``make xsim`` (four-state check, which runs the RTL, not the netlist)
      - PASS, no unknown control output from the reset release to 8,520 ns;
        ``ID`` reads ``0x5fb00026``
    * - ``make equiv``
