@@ -536,6 +536,133 @@ number of nets whose structural signature differs between two separate
 syntheses (which sets the size of the edit), and the frozen counts, since
 the ECO script and its configuration do not exist yet.
 
+Revision 2 mends
+----------------
+
+Top-level runs of revision 2 found five faults (M1 to M5 below), three of them in
+the plan's loop section. The changed plan (Fill-level and timestamp loops; Glitch-free
+mux; Resets) was reviewed before its RTL was written, by a reviewer with only the
+requirements and the changed plan, who worked the cases in M6 to M12 through it. The
+plan carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - One carrier, ``FILL_TARGET`` 24, 2-word packets stamped 100 frames
+       late: every packet replaced the carrier's one timestamp record
+       before the fetch reached it, so after 30 packets ``CARRIER_STATE``
+       still read an error of 0 and the rate had not moved.
+     - serious
+     - A packet takes the record only when it is free, so the record names
+       the first packet completed after the last measurement.
+     - main bench ``+test=timestamps`` (case
+       ``timestamps_1``); ``make model-test`` (``record``)
+   * - M2
+     - A packet 40 frames early: its error entered the loop in every frame,
+       the integrator drove the rate to 0, and at rate 0 nothing was
+       fetched to measure again, so the carrier stopped for good.
+     - serious
+     - A measurement enters the loop once (``e_new``), and the integrator
+       has a floor at half of ``CARRIER_RATE``.
+     - main bench ``+test=timestamps`` (case
+       ``timestamps_2``); carrier unit bench (``make unit-sfb_carrier``,
+       floor reached); ``make model-test``
+   * - M3
+     - A packet completed in the cycle in which the fetch read the previous
+       packet's record lost its own record with the clear, and was never
+       measured.
+     - serious
+     - A packet completed in the cycle of the fetch that frees the record
+       takes it. A clear frees only the record that the fetch read.
+     - record unit bench (``make unit-sfb_record``,
+       completion a cycle before, in and after the fetch); parser unit
+       bench (clear 0 to 2 cycles after a commit)
+   * - M4
+     - ``CLK_SEL`` written before the first strobe was applied after frame
+       0, which ran on ``samp_a``, so the first output came 80 ``samp_b``
+       cycles after a later strobe instead of ``START_LATENCY`` after the
+       first.
+     - serious
+     - While the data path waits for its first strobe after a core reset,
+       frame timing applies a new select at once and ignores strobes until
+       the new source runs the core.
+     - main bench ``+test=start_b``
+   * - M5
+     - ``ing_ready`` stayed high for three ``pkt_clk`` edges after
+       ``core_rst_n`` fell, and the words taken there were lost with the
+       core reset.
+     - serious
+     - The ingress has its own synchroniser of the core reset port, which
+       clears ``ing_ready`` and the core-up flag as the reset asserts (S2).
+     - main bench ``+test=resets +reset=core_ingress``
+   * - M6
+     - The fill term alone can hold a carrier at rate 0: with
+       ``CARRIER_RATE`` 2\ :sup:`22`, ``FILL_TARGET`` 24 and KF - KP = 17,
+       a carrier whose packets stop halts at a fill of 8 words, and its
+       history gives the same sample every frame.
+     - minor
+     - None. The fill term is live, so the carrier moves on as soon as words
+       arrive, and waiting on a low buffer is the fill loop's purpose. The
+       plan no longer claims that the floor alone keeps a carrier moving.
+     - plan text
+   * - M7
+     - The widths were unstated: ``CARRIER_RATE`` of 2\ :sup:`23` does not
+       fit a 24-bit signed value, and an unsigned reading of ``e_ts`` would
+       speed up an early carrier.
+     - serious
+     - The plan gives ``e_ts`` as signed, ``CARRIER_RATE`` and ``R`` as
+       unsigned, and ``R`` formed without overflow before its clamp, as the
+       RTL has them.
+     - main bench ``+test=timestamps`` (an early
+       packet's negative error) and ``+test=loops``
+   * - M8
+     - The record rule named neither the cycle of a completion against the
+       fetch nor whether "reached" meant the word or its symbol 0.
+     - serious
+     - The fetch that takes symbol 0 of the recorded word frees the record,
+       and a packet completing in that cycle takes it.
+     - record unit bench (``make unit-sfb_record``,
+       completion a cycle before, in and after the fetch); parser unit
+       bench (clear 0 to 2 cycles after a commit)
+   * - M9
+     - The plan did not say where the record lives, which clock it is on,
+       or what a disable or a held data path does to it.
+     - serious
+     - The parser holds it on the ungated core clock. A disabled carrier
+       frees it in each of its slots while the data path runs, and a core
+       reset frees all.
+     - parser unit bench (``make unit-sfb_parser``);
+       a disable that frees the record is in the model (``make
+       model-test``) and not run on the RTL
+   * - M10
+     - "The oldest packet not yet measured" contradicted the next sentence.
+     - minor
+     - "The first packet completed after the last measurement".
+     - plan text
+   * - M11
+     - After the select reaches frame timing, ``samp_a`` clocks the core for
+       two or three more cycles, and a strobe there could start frame 0 on
+       ``samp_a``.
+     - serious
+     - Frame timing ignores strobes from the select's arrival until the new
+       source runs the core, a strobe in that same cycle included. The RTL
+       was written so; the plan now says it.
+     - main bench ``+test=start_b``
+   * - M12
+     - The plan gives no gains, so the timestamp loop's stability cannot be
+       checked, and gains stable at the top rate are unstable far below it.
+     - minor
+     - None in the design, since the gains are the user's. The plan says
+       that the loop's effect grows as the rate falls.
+     - plan text
+
 Known weaknesses
 ----------------
 
