@@ -87,13 +87,17 @@ class Packet:
     header carries ``ing_first`` and the last word ``ing_last``, so that
     cut packets and stray words can be described.  ``reset_after`` applies
     an ingress reset after the last word.  ``available`` is the frame at
-    the start of which the parser takes the packet.
+    the start of which the parser takes the packet.  With ``slot`` set, the
+    packet completes in frame ``available`` in the fetch cycle of that slot
+    instead: it misses the slot's fill and fetch, and takes a timestamp
+    record that the fetch frees.
     """
     words: List[int]
     available: int = 0
     first: bool = True
     last: bool = True
     reset_after: bool = False
+    slot: Optional[int] = None
 
 
 # CONFIGURATION
@@ -171,7 +175,9 @@ class CarrierState:
 
     Pointers count modulo 96.  ``symbol_index`` is the next symbol of the
     word at ``read_pointer``.  ``rate`` is the rate for the next frame and
-    ``history`` holds s0 (newest) to s3 as (i, q).
+    ``history`` holds s0 (newest) to s3 as (i, q).  ``ts_valid`` marks a
+    taken timestamp record, and ``ts_new`` a measurement that the next
+    slot's loop update has still to take in.
     """
     mu: int = 0
     rate: int = 0
@@ -185,6 +191,7 @@ class CarrierState:
     ts_time: int = 0
     ts_pointer: int = 0
     ts_error: int = 0
+    ts_new: bool = False
     buffer: List[int] = field(default_factory=lambda: [0] * BUFFER_WORDS)
 
     @property
@@ -235,9 +242,10 @@ class Parser:
         state.buffer[self.working % BUFFER_WORDS] = data & 0xFFFFFFFF
         self.working = (self.working + 1) % POINTER_MODULO
         if last:
-            state.ts_valid = True
-            state.ts_time = self.timestamp
-            state.ts_pointer = state.commit_pointer
+            if not state.ts_valid:
+                state.ts_valid = True
+                state.ts_time = self.timestamp
+                state.ts_pointer = state.commit_pointer
             state.commit_pointer = self.working
             self.in_packet = False
 
@@ -275,7 +283,12 @@ def shift_left_sat(value, amount):
 
 
 def loop_update(config, carrier, state):
-    """Rate of the next frame from the fill and e_ts of this slot."""
+    """Rate of the next frame from the fill and e_new of this slot.
+
+    A measurement is taken in here once, whether or not a loop is on.
+    """
+    error_new = state.ts_error if state.ts_new else 0
+    state.ts_new = False
     fill_on = config.fill_en
     ts_on = config.ts_en
     if not (fill_on or ts_on):
@@ -286,8 +299,9 @@ def loop_update(config, carrier, state):
     if fill_on:
         error = sat24(error + shift_left_sat(error_fill, config.kf))
     if ts_on:
-        error = sat24(error + shift_left_sat(state.ts_error, config.kt))
-    state.integ = sat24(state.integ + (error >> config.ki))
+        error = sat24(error + shift_left_sat(error_new, config.kt))
+    floor = -(config.rate[carrier] >> 1)
+    state.integ = max(sat24(state.integ + (error >> config.ki)), floor)
     rate = config.rate[carrier] + (error >> config.kp) + state.integ
     return max(0, min(RATE_MAX, rate))
 
@@ -304,6 +318,7 @@ def fetch_symbol(config, carrier, state, frame, counters):
     if state.symbol_index == 0 and state.ts_valid and state.ts_pointer == state.read_pointer:
         state.ts_error = to_signed(frame - state.ts_time, 16)
         state.ts_valid = False
+        state.ts_new = True
     symbol = unpack_symbol(word, mod, state.symbol_index)
     state.symbol_index += 1
     if state.symbol_index == SYMBOLS_PER_WORD[mod]:
@@ -554,7 +569,10 @@ def run(config, packets, frames, available=None, wola="history", trace=False, in
     The model works frame by frame and has no notion of clock cycles or
     arrival times beyond the availability frames.  Packets are parsed in
     list order at the start of the frame in which they become available,
-    before slot 0 of that frame.  A testbench that compares against the
+    before slot 0 of that frame, or right after the fetch of their ``slot``.
+    A packet completed before a fetch that frees its carrier's timestamp
+    record finds the record taken and gets none, while one completed in the
+    cycle of that fetch takes it.  A testbench that compares against the
     model must therefore deliver every packet before the model parses it,
     and pace its packets so that the full-buffer decisions come out the
     same (with all packets at frame 0 a carrier takes at most 48 words).
@@ -583,7 +601,7 @@ def run(config, packets, frames, available=None, wola="history", trace=False, in
         packet = item if isinstance(item, Packet) else Packet(list(item))
         if available is not None:
             packet = Packet(packet.words, available[index], packet.first, packet.last,
-                            packet.reset_after)
+                            packet.reset_after, packet.slot)
         entries.append(packet)
 
     counters = {name: 0 for name in COUNTER_NAMES}
@@ -595,20 +613,31 @@ def run(config, packets, frames, available=None, wola="history", trace=False, in
     next_packet = 0
 
     for frame in range(frames):
+        at_fetch = {}
         while next_packet < len(entries) and entries[next_packet].available <= frame:
-            parser.packet(entries[next_packet])
+            packet = entries[next_packet]
+            if packet.slot is not None and packet.available == frame:
+                at_fetch.setdefault(packet.slot, []).append(packet)
+            else:
+                parser.packet(packet)
             next_packet += 1
 
         records = []
         samples = {}
         for carrier in range(CARRIERS):
-            if not config.enable[carrier]:
-                continue
             state = carriers[carrier]
+            if not config.enable[carrier]:
+                state.ts_valid = False
+                state.ts_new = False
+                for packet in at_fetch.get(carrier, []):
+                    parser.packet(packet)
+                continue
             i, q = carrier_slot(config, carrier, state, frame, counters)
             samples[carrier] = (i, q)
             records.append((config.bin[carrier], i, q, state.phi >> 6))
             state.phi = (state.phi + config.fine[carrier]) & 0xFFFF
+            for packet in at_fetch.get(carrier, []):
+                parser.packet(packet)
 
         spectrum_in = rotate_bins(records, frame)
         spectrum = ifft64(spectrum_in)

@@ -5,6 +5,7 @@ import sys
 import tempfile
 import time
 import traceback
+import types
 
 import numpy as np
 
@@ -17,7 +18,32 @@ import sfb_model as model  # noqa: E402
 
 RTL = MODEL.parent / "rtl"
 
-FAULTS = ("tables", "rom", "slot", "zeroing", "parity", "packets", "fetch", "loop", "run", "inhibit")
+FAULTS = ("tables", "rom", "slot", "zeroing", "parity", "packets", "fetch", "loop", "run", "inhibit", "record",
+          "once", "floor")
+
+# Model changes that the fault names above put back, each a text replaced in the model's source.
+MUTANTS = {
+    "record": ("            if not state.ts_valid:\n", "            if True:\n"),
+    "once": ("    state.ts_new = False\n    fill_on", "    fill_on"),
+    "floor": ("max(sat24(state.integ + (error >> config.ki)), floor)", "sat24(state.integ + (error >> config.ki))"),
+}
+
+
+def model_for(faults):
+    """The model, or a copy of it with the changes of the named faults."""
+    changes = [MUTANTS[name] for name in sorted(faults) if name in MUTANTS]
+    if not changes:
+        return model
+    source = (MODEL / "sfb_model.py").read_text()
+    for old, new in changes:
+        if old not in source:
+            raise RuntimeError(f"mutant text not found in the model: {old!r}")
+        source = source.replace(old, new)
+    name = "sfb_model_mutant_" + "_".join(sorted(faults & set(MUTANTS)))
+    mutant = types.ModuleType(name)
+    sys.modules[name] = mutant
+    exec(compile(source, name, "exec"), mutant.__dict__)
+    return mutant
 
 
 # TABLES
@@ -300,23 +326,97 @@ def check_fetch(faults):
 
 def check_loop(faults):
     misses = []
-    config = model.Config()
+    subject = model_for(faults)
+    config = subject.Config()
     config.set_carrier(0, rate=1 << 20)
     config.set_loop_register(24 | (2 << 8) | (4 << 12) | (10 << 16) | (3 << 20) | (1 << 24) | (1 << 25))
-    state = model.CarrierState(rate=1 << 20)
+    state = subject.CarrierState(rate=1 << 20)
     state.commit_pointer = 31 if "loop" in faults else 30
     state.ts_error = -4
-    first = model.loop_update(config, 0, state)
-    second = model.loop_update(config, 0, state)
-    error = (6 << 10) + (-4 << 3)
-    expected_first = (1 << 20) + (error >> 2) + (error >> 4)
-    expected_second = (1 << 20) + (error >> 2) + 2 * (error >> 4)
+    state.ts_new = True
+    first = subject.loop_update(config, 0, state)
+    second = subject.loop_update(config, 0, state)
+    error_first = (6 << 10) + (-4 << 3)
+    error_second = 6 << 10
+    integ = (error_first >> 4) + (error_second >> 4)
+    expected_first = (1 << 20) + (error_first >> 2) + (error_first >> 4)
+    expected_second = (1 << 20) + (error_second >> 2) + integ
     if (first, second) != (expected_first, expected_second):
         misses.append(f"rates {first}, {second}, expected {expected_first}, {expected_second}")
     config.ts_en = False
     config.fill_en = False
-    if model.loop_update(config, 0, state) != 1 << 20 or state.integ != 0:
+    if subject.loop_update(config, 0, state) != 1 << 20 or state.integ != 0:
         misses.append("loops off do not give CARRIER_RATE with a cleared integrator")
+
+    # taken in once, also while both loops are off
+    state.ts_new = True
+    subject.loop_update(config, 0, state)
+    config.ts_en = True
+    config.kp = 15
+    if subject.loop_update(config, 0, state) != 1 << 20 or state.integ != 0:
+        misses.append("a measurement taken in while the loops were off acts again")
+
+    # integrator floor at half of CARRIER_RATE
+    config.set_loop_register(24 | (0 << 8) | (0 << 12) | (8 << 20) | (1 << 25))
+    config.rate[0] = 0x400000
+    state = subject.CarrierState(rate=0x400000)
+    rates = []
+    for frame in range(6):
+        state.ts_error = -20000
+        state.ts_new = frame < 3
+        rates.append(subject.loop_update(config, 0, state))
+    if state.integ != -0x200000:
+        misses.append(f"integrator {state.integ} after three large errors, expected {-0x200000}")
+    if rates[3:] != [0x200000] * 3:
+        misses.append(f"rates {rates[3:]} after the errors, expected half of CARRIER_RATE")
+    return misses
+
+
+# TIMESTAMP RECORD
+
+def record_run(subject, stamps, slot_frame, slot, frames):
+    """Carrier 5 in 32APSK at half a symbol a frame: packet A of one word, then packet B of one
+    word completed in frame ``slot_frame`` at the fetch cycle of ``slot`` (None: before the frame)."""
+    config = subject.Config(overlap=2)
+    config.set_carrier(5, mod=3, bin=9, rate=1 << 23)
+    packets = [subject.Packet([subject.make_header(5, stamps[0]), 0x12345678], available=0),
+               subject.Packet([subject.make_header(5, stamps[1]), 0x0FEDCBA9], available=slot_frame, slot=slot)]
+    return subject.run(config, packets, frames).carriers[5]
+
+
+def check_record(faults):
+    misses = []
+    subject = model_for(faults)
+    # A's symbol 0 is fetched in frame 1 and B's in frame 13.
+    stamps = (1 - 14270, 13 + 13737)
+    error_a = 14270
+    error_b = -13737
+    cases = (
+        ("before the fetch", 1, 4, error_a),
+        ("in the fetch cycle", 1, 5, error_b),
+        ("after the fetch", 1, 6, error_b),
+        ("in the next frame", 2, None, error_b),
+    )
+    for name, frame, slot, want in cases:
+        early = record_run(subject, stamps, frame, slot, 6)
+        late = record_run(subject, stamps, frame, slot, 20)
+        if early.ts_error != error_a:
+            misses.append(f"B completed {name}: error {early.ts_error} after A's first fetch, expected {error_a}")
+        if late.ts_error != want or late.ts_valid or late.ts_new:
+            misses.append(f"B completed {name}: error {late.ts_error} after B's first fetch, expected {want}, "
+                          f"record taken {late.ts_valid}, measurement unread {late.ts_new}")
+
+    # Several packets in the buffer: the first packet holds the record, and the first packet
+    # completed after its measurement takes it next.
+    config = subject.Config(overlap=2)
+    config.set_carrier(2, mod=3, bin=4, rate=1 << 23)
+    packets = [subject.Packet([subject.make_header(2, 1000 + k), k], available=0) for k in range(3)]
+    packets += [subject.Packet([subject.make_header(2, 2000 + k), k], available=3 + k) for k in range(2)]
+    wants = ((2, 1 - 1000), (36, 1 - 1000), (40, 37 - 2000), (52, 37 - 2000))
+    for frames, want in wants:
+        state = subject.run(config, packets, frames).carriers[2]
+        if state.ts_error != want:
+            misses.append(f"several packets, frame {frames}: error {state.ts_error}, expected {want}")
     return misses
 
 
@@ -403,6 +503,7 @@ CHECKS = (
     ("packets", check_packets),
     ("fetch", check_fetch),
     ("loop", check_loop),
+    ("record", check_record),
     ("run", check_run),
     ("inhibit", check_inhibit),
 )

@@ -662,7 +662,7 @@ def errors(rng):
 
 
 LOOP_SETTINGS = (
-    # both loops, moderate gains, the timestamp record reached after one word
+    # both loops, moderate gains, a one-word packet ahead of the rest
     dict(fill_target=20, kp=1, ki=10, kf=14, kt=12, fill_en=True, ts_en=True, stamp=12, first_words=1),
     # timestamps far out, so that the error and the integrator saturate and the rate clamps
     dict(fill_target=20, kp=0, ki=2, kf=0, kt=15, fill_en=False, ts_en=True, stamp=20000, first_words=0),
@@ -706,8 +706,8 @@ def loop_case(rng, name, setting, last):
     frames = 320 if long else 48
     extra = FRAMES_PER_ACCESS * 12 + 8
     totals = [model.BUFFER_WORDS if long else 16 + 4 * (index % 6) for index in range(len(carriers))]
-    # Only the last packet's timestamp record outlives the prefill, so a value that the model
-    # gives at both ends of the check window holds throughout it.
+    # Only the first packet takes a timestamp record, and its error is measured in the first
+    # frames, so a value that the model gives at both ends of the check window holds throughout it.
     for index, carrier in enumerate(carriers):
         total = totals[index]
         first = setting["first_words"]
