@@ -105,6 +105,7 @@
       "+test=registers",
       "+test=inhibit",
       "+test=loops",
+      "+test=timestamps",
       "+test=resets +reset=core",
       "+test=resets +reset=pkt",
       "+test=resets +reset=ring",

@@ -584,7 +584,8 @@ def run(config, packets, frames, available=None, wola="history", trace=False, in
     default is frame 0 for a plain list.  ``wola`` selects "history" (the
     memory scheme of the hardware) or "direct".  With ``trace`` set, the
     result also holds per frame a dict with the carrier samples, the IFFT
-    input and output.  ``inhibit`` lists TX_CTRL changes as ``blanked_frames`` takes them;
+    input and output, and the CARRIER_STATE value of each enabled carrier at
+    the frame end.  ``inhibit`` lists TX_CTRL changes as ``blanked_frames`` takes them;
     blanking zeroes the output alone and leaves every state behind it as it was.
 
     Returns ``RunResult(output, counters, carriers, trace, blanked)``.  output is a
@@ -643,7 +644,9 @@ def run(config, packets, frames, available=None, wola="history", trace=False, in
         spectrum = ifft64(spectrum_in)
         output.extend(synthesis.step(spectrum))
         if trace:
-            frames_trace.append({"samples": samples, "ifft_in": spectrum_in, "ifft_out": spectrum})
+            states = {carrier: carriers[carrier].state_register() for carrier in samples}
+            frames_trace.append({"samples": samples, "ifft_in": spectrum_in, "ifft_out": spectrum,
+                                 "states": states})
 
     blanked = blanked_frames(inhibit, frames)
     return RunResult(apply_inhibit(output, blanked), counters, carriers, frames_trace, blanked)

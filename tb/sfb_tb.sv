@@ -6,7 +6,7 @@ module sfb_tb;
 
   localparam int WRITES_MAX = 512;
   localparam int WORDS_MAX = 8192;
-  localparam int SAMPLES_MAX = 40000;
+  localparam int SAMPLES_MAX = 64000;
   localparam int STEPS_MAX = 4096;
   localparam int MISMATCH_PRINT_LIMIT = 40;
   localparam int RING_TIMEOUT = 250;
@@ -1652,6 +1652,8 @@ module sfb_tb;
       ring_reset_in_flight(hook == 1);
     else if (test_name == "loops")
       restart_into($sformatf("loops_%0d", int'(case_name.substr(6, 6).atoi()) + 1));
+    else if (test_name == "timestamps" && hook == 1)
+      restart_into("timestamps_2");
     else if (test_name == "registers" && hook == 1)
       ring_forwarding();
     else if (test_name == "registers" && hook == 2)
@@ -1932,6 +1934,7 @@ module sfb_tb;
       "inhibit": next_case = "inhibit_1";
       "start_b": next_case = "start_b_1";
       "loops": next_case = "loops_1";
+      "timestamps": next_case = "timestamps_1";
       "resets": begin
         case (reset_name)
           "core": next_case = "resets_core_1";

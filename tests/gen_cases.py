@@ -733,6 +733,89 @@ def loop_case(rng, name, setting, last):
     return case
 
 
+def state_read(case, trace, carrier, first, last):
+    """Read CARRIER_STATE (fill and timestamp error) in data path frames ``first`` to ``last``,
+    over which the model must hold it."""
+    values = {trace[frame]["states"][carrier] for frame in range(first - 1, last + 1)}
+    if len(values) != 1:
+        raise RuntimeError(f"{case.name}: CARRIER_STATE of carrier {carrier} moves in frames {first} to {last}")
+    case.step(OP_WAIT_FRAME, value=first - 3)
+    case.step(OP_DEADLINE, value=last)
+    case.read(ADDR_STATE + carrier, values.pop(), 0xFFFF007F)
+    case.step(OP_DEADLINE, value=0)
+
+
+def timestamp_case(case, carrier, frames, extra, windows):
+    """Expected samples, CARRIER_STATE reads in the given windows and the closing checks."""
+    packets = sorted(case.packets, key=lambda packet: packet.available)
+    trace = model.run(case.config, packets, frames + extra + 4, trace=True).trace
+    case.step(OP_PREFILL)
+    case.step(OP_START, value=0)
+    for first, last in windows:
+        state_read(case, trace, carrier, first, last)
+    case.step(OP_FINISH)
+    result, stable = case.run_model(frames, extra)
+    errors = {trace[frame]["states"][carrier] >> 16 for frame in range(frames - 3, frames + extra + 4)}
+    if not stable[carrier] or len(errors) != 1:
+        raise RuntimeError(f"{case.name}: timestamp error still moves at the end")
+    post_checks(case, result, stable, [carrier], frames, extra, STATUS_RUNNING)
+
+
+def timestamps(rng):
+    cases = []
+
+    # Packets of two words stamped 100 frames late, twelve ahead of the start and one more
+    # each time the fill falls to 22. At the top rate the loop cannot raise the rate, which
+    # stays 2^23, so every packet's first symbol comes when the stamps expect it.
+    config = model.Config()
+    config.set_loop_register(0x02808418)
+    carrier = 7
+    config.set_carrier(carrier, mod=0, bin=rng.randrange(model.BINS), rate=TOP_RATE)
+    case = Case("timestamps_1", config)
+    case.configure()
+    per_packet = 2 * model.SYMBOLS_PER_WORD[0]
+    releases = []
+    for index in range(12 + 30):
+        symbol = index * per_packet
+        release = 0
+        if index >= 12:
+            # the fill falls to 22 when the last symbol of buffer word 2 k + 1 is fetched
+            release = fetch_frame((index - 11) * per_packet - 1, TOP_RATE) + 1
+            releases.append(release)
+        words = [header(rng, carrier, fetch_frame(symbol, TOP_RATE) - 100)]
+        words += [rng.getrandbits(32) for _ in range(2)]
+        case.send(model.Packet(words, available=release), release)
+    merge_by_release(case)
+    frames = releases[-1] + 20
+    trace = model.run(config, sorted(case.packets, key=lambda packet: packet.available), frames, trace=True).trace
+    for release in releases:
+        before = [trace[frame]["states"][carrier] & 0x7F for frame in (release - 2, release - 1)]
+        if before != [23, 22]:
+            raise RuntimeError(f"timestamps_1: fill {before} ahead of the packet released in frame {release}")
+    extra = FRAMES_PER_ACCESS * 10 + 8
+    last = releases[-1]
+    timestamp_case(case, carrier, frames, extra, [(36, 46), (774, 784), (last + 4, last + 14)])
+    case.step(OP_HOOK, value=1)
+    cases.append(case)
+
+    # One packet stamped 40 frames after its first symbol is fetched, then four more stamped
+    # alike, each 256 frames on.
+    config = model.Config()
+    config.set_loop_register(0x02800418)
+    config.set_carrier(carrier, mod=0, bin=rng.randrange(model.BINS), rate=TOP_RATE >> 1)
+    case = Case("timestamps_2", config)
+    case.configure()
+    for index, release in enumerate((0, 200, 450, 700, 950)):
+        words = [header(rng, carrier, 43 + 256 * index)] + [rng.getrandbits(32) for _ in range(4)]
+        case.send(model.Packet(words, available=release), release)
+    merge_by_release(case)
+    if fetch_frame(0, TOP_RATE >> 1) != 3:
+        raise RuntimeError("timestamps_2: the first symbol is not fetched in frame 3")
+    timestamp_case(case, carrier, 1216, FRAMES_PER_ACCESS * 10 + 8, [(194, 199), (1200, 1210)])
+    cases.append(case)
+    return cases
+
+
 def registers(rng):
     config = model.Config()
     case = Case("registers", config)
@@ -958,7 +1041,7 @@ def start_b(rng):
 
 
 GENERATORS = (workload, switch, playout, errors, registers, loops, resets_core, resets_pkt, resets_ring, resets_min,
-              inhibit, start_b)
+              inhibit, start_b, timestamps)
 
 
 def main():
