@@ -238,6 +238,7 @@ module sfb_carrier_tb;
   int     ref_code [32][4];
   int     ref_phi [32];
   int     ref_ts_error [32];
+  bit     ref_ts_new [32];       // measured since the carrier's last slot
 
   // Expected outputs, by run cycle of the slot.
   int     expect_carrier [SLOTS];
@@ -269,6 +270,7 @@ module sfb_carrier_tb;
   int count_loop_slots = 0;
   int count_rate_moved = 0;
   int count_ts_term_clipped = 0;
+  int count_integ_floor = 0;
   int count_rate_low = 0;
   int count_rate_high = 0;
   int count_saturated = 0;
@@ -330,6 +332,8 @@ module sfb_carrier_tb;
     bit     active;
     longint step;
     longint error;
+    longint error_new;
+    longint floor;
     longint rate_next;
     longint sum;
     longint acc_i;
@@ -352,20 +356,27 @@ module sfb_carrier_tb;
 
     // loop
     step = (frame == 0 || !loop_on) ? longint'(rate[c]) : ref_rate[c];
+    error_new = ref_ts_new[c] ? ref_ts_error[c] : 0;
+    ref_ts_new[c] = 1'b0;
     error = 0;
     if (active && fill_en) begin
       error = sat(error + sat(longint'(fill - int'(fill_target)) <<< loop_kf, 24), 24);
     end
     if (active && ts_en) begin
       longint ts_term;
-      ts_term = longint'(ref_ts_error[c]) <<< loop_kt;
+      ts_term = error_new <<< loop_kt;
       if (ts_term != sat(ts_term, 24)) begin
         count_ts_term_clipped++;
       end
       error = sat(error + sat(ts_term, 24), 24);
     end
     if (active) begin
+      floor = -(longint'(rate[c]) >>> 1);
       ref_integ[c] = sat(ref_integ[c] + (error >>> loop_ki), 24);
+      if (ref_integ[c] < floor) begin
+        ref_integ[c] = floor;
+        count_integ_floor++;
+      end
       count_loop_slots++;
     end else begin
       ref_integ[c] = 0;
@@ -423,6 +434,7 @@ module sfb_carrier_tb;
           present = 1'b1;
           if (ref_index[c] == 0 && record_valid[c] && int'(record_ptr[c]) == ref_read[c]) begin
             ref_ts_error[c] = int'($signed(16'(frame - int'(record_time[c]))));
+            ref_ts_new[c] = 1'b1;
             clear = 1'b1;
             count_ts_hit++;
           end
@@ -591,9 +603,11 @@ module sfb_carrier_tb;
       memory[c][pointer % 48] = (c == PATTERN_CARRIER) ? pattern_word() : $urandom;
       pointer = (pointer + 1) % 96;
     end
-    record_valid[c] = 1'b1;
-    record_time[c] = 16'(frame_now - lateness);
-    record_ptr[c] = commit[c];
+    if (!record_valid[c]) begin
+      record_valid[c] = 1'b1;
+      record_time[c] = 16'(frame_now - lateness);
+      record_ptr[c] = commit[c];
+    end
     commit[c] = 7'(pointer);
     count_packets++;
   endtask
@@ -696,6 +710,7 @@ module sfb_carrier_tb;
       ref_index[c] = 0;
       ref_phi[c] = 0;
       ref_ts_error[c] = 0;
+      ref_ts_new[c] = 1'b0;
       shown_read[c] = 0;
       shown_ts_error[c] = 0;
       for (int k = 0; k < 4; k++) begin
@@ -826,8 +841,8 @@ module sfb_carrier_tb;
     $display("clears %0d loop slots %0d rates moved %0d rate checks %0d saturated %0d pauses %0d packets %0d",
              count_pulse_clear, count_loop_slots, count_rate_moved, count_rate_checks, count_saturated,
              count_pause, count_packets);
-    $display("timestamp terms clipped %0d rates clamped low %0d high %0d", count_ts_term_clipped,
-             count_rate_low, count_rate_high);
+    $display("timestamp terms clipped %0d rates clamped low %0d high %0d integrator at its floor %0d",
+             count_ts_term_clipped, count_rate_low, count_rate_high, count_integ_floor);
     $display("records by modulation %0d %0d %0d %0d", count_modulation[0], count_modulation[1],
              count_modulation[2], count_modulation[3]);
     if (!saturation_reachable()) begin
@@ -835,7 +850,7 @@ module sfb_carrier_tb;
     end
     if (count_underflow < 20 || count_ts_hit < 100 || count_flush < 3 || count_emptied < 3 || count_pause < 5
         || (saturation_reachable() && count_saturated < 10)
-        || count_rate_moved < 1000 || count_packets < 1000) begin
+        || count_rate_moved < 1000 || count_packets < 1000 || count_integ_floor < 100) begin
       fail("a case was not reached");
     end
     for (int m = 0; m < 4; m++) begin

@@ -110,7 +110,8 @@ module sfb_parser_tb;
   int          outcome_seen [string];
   string       required [] = '{"bad tag", "header with last", "disabled carrier", "buffer full",
                                "cut by a new header", "cut by the ingress reset", "stray word",
-                               "committed", "commit wraps", "set wins over a clear"};
+                               "committed", "commit wraps", "record refused", "taken after the fetch",
+                               "taken in the fetch cycle", "refused before the fetch"};
 
   task automatic fail(input string text);
     errors++;
@@ -174,10 +175,8 @@ module sfb_parser_tb;
           if (model_working < model_commit[model_carrier]) begin
             note("commit wraps");
           end
-          model_commit[model_carrier]    = model_working;
-          model_rec_valid[model_carrier] = 1'b1;
-          model_rec_time[model_carrier]  = model_time;
-          model_rec_ptr[model_carrier]   = model_start;
+          model_commit[model_carrier] = model_working;
+          model_record(model_carrier);
           model_payload = 1'b0;
           note("committed");
         end
@@ -185,6 +184,32 @@ module sfb_parser_tb;
     end else begin
       note("stray word");
     end
+  endfunction
+
+  // A completed packet takes its carrier's record when the record is free or is freed by a
+  // fetch in the completion cycle. The stand-in resampler pulses its clear one cycle after the
+  // fetch, clear_delay cycles after the completion, so a delay of 0 or 1 frees the record in time
+  // and a delay of 2 frees it only after the packet has gone by.
+  function automatic void model_record(input int carrier);
+    bit held;
+    held = model_rec_valid[carrier];
+    if (clear_delay == 2) begin
+      model_rec_valid[carrier] = 1'b0;
+      if (held) begin
+        note("refused before the fetch");
+      end
+      return;
+    end
+    if (held && clear_delay < 0) begin
+      note("record refused");
+      return;
+    end
+    if (held) begin
+      note(clear_delay == 0 ? "taken after the fetch" : "taken in the fetch cycle");
+    end
+    model_rec_valid[carrier] = 1'b1;
+    model_rec_time[carrier]  = model_time;
+    model_rec_ptr[carrier]   = model_start;
   endfunction
 
   // WORD SOURCE
@@ -229,7 +254,9 @@ module sfb_parser_tb;
 
   logic [6:0] commit_seen [32];
   logic [6:0] read_seen [32];
-  bit         clear_at_commit;
+  int         clear_delay;
+  int         clear_wait;
+  int         clear_for;
 
   always_comb begin
     for (int c = 0; c < 32; c++) begin
@@ -265,14 +292,23 @@ module sfb_parser_tb;
     end
   end
 
-  // Pulse a timestamp clear for the carrier of a last word while it is on the write port,
-  // which is the cycle whose edge commits it.
+  // Pulse a timestamp clear for the carrier of a last word clear_delay cycles after the one in
+  // which the word is on the write port, which is the cycle whose edge commits it.
   always @(negedge clk) begin
-    if (clear_at_commit && wr_en && expected_writes.size() > 0 && expected_writes[0].last) begin
-      ts_clear         <= 1'b1;
-      ts_clear_carrier <= 5'(expected_writes[0].carrier);
-    end else if (clear_at_commit) begin
-      ts_clear <= 1'b0;
+    if (clear_delay >= 0) begin
+      if (clear_wait < 0 && wr_en && expected_writes.size() > 0 && expected_writes[0].last) begin
+        clear_wait = clear_delay;
+        clear_for  = expected_writes[0].carrier;
+      end
+      if (clear_wait == 0) begin
+        ts_clear         <= 1'b1;
+        ts_clear_carrier <= 5'(clear_for);
+      end else begin
+        ts_clear <= 1'b0;
+      end
+      if (clear_wait >= 0) begin
+        clear_wait--;
+      end
     end
   end
 
@@ -476,7 +512,9 @@ module sfb_parser_tb;
     rd_ptr_all       = '0;
     ts_clear         = 1'b0;
     ts_clear_carrier = 5'd0;
-    clear_at_commit  = 1'b0;
+    clear_delay      = -1;
+    clear_wait       = -1;
+    clear_for        = 0;
     gap_percent      = 30;
     rd_en            = 1'b0;
     rd_carrier       = 5'd0;
@@ -559,16 +597,27 @@ module sfb_parser_tb;
     check_state("clear without run");
     timestamp_clear(3, 1'b1);
     check_state("clear with run");
-    clear_at_commit = 1'b1;
     send_packet(3, 2);
     drain();
-    clear_at_commit = 1'b0;
-    ts_clear = 1'b0;
-    check_state("clear at the commit");
-    if (!model_rec_valid[3]) begin
-      fail("clear at the commit not exercised");
+    check_state("record free");
+    send_packet(3, 1);
+    drain();
+    check_state("record held");
+
+    // A packet completed one cycle after, in and one cycle before the fetch that frees the
+    // record, the clear following each fetch by one cycle.
+    for (int delay = 0; delay <= 2; delay++) begin
+      if (!model_rec_valid[3]) begin
+        send_packet(3, 1);
+        drain();
+      end
+      clear_delay = delay;
+      send_packet(3, 2);
+      drain();
+      clear_delay = -1;
+      ts_clear = 1'b0;
+      check_state($sformatf("clear %0d cycles after the commit", delay));
     end
-    note("set wins over a clear");
     consume_all(3);
 
     // Random traffic over all carriers, the read pointers moving at quiet times.
