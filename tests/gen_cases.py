@@ -779,7 +779,7 @@ def timestamps(rng):
         symbol = index * per_packet
         release = 0
         if index >= 12:
-            # the fill falls to 22 when the last symbol of buffer word 2 k + 1 is fetched
+            # the fill falls to 22 as the last symbol of every second word is fetched
             release = fetch_frame((index - 11) * per_packet - 1, TOP_RATE) + 1
             releases.append(release)
         words = [header(rng, carrier, fetch_frame(symbol, TOP_RATE) - 100)]
