@@ -32,6 +32,7 @@ module sfb_loops (
   logic signed [23:0] integ_ring [32];
   logic        [23:0] rate_ring [32];
   logic signed [15:0] ts_error_ring [32];
+  logic        [31:0] ts_new_ring;        // error measured since the carrier's last slot
 
   // SETTINGS
 
@@ -69,6 +70,7 @@ module sfb_loops (
   logic                active_s1;
   logic        [7:0]   fill_diff_s1;
   logic        [6:0]   fill_s1;
+  logic signed [15:0]  ts_new_error_s1;
   logic signed [30:0]  ts_shifted_s1;
   logic signed [23:0]  ts_term_s1;
 
@@ -78,7 +80,10 @@ module sfb_loops (
   assign fill_diff_s1 = {1'b0, commit_s1} - {1'b0, read_ptr_s1};
   assign fill_s1      = fill_diff_s1[7] ? 7'(fill_diff_s1 + 8'd96) : fill_diff_s1[6:0];
 
-  assign ts_shifted_s1 = 31'(ts_error_ring[1]) <<< kt_s1;
+  // A measurement acts in one slot only. Held on, an early packet's error could stop the carrier,
+  // and a stopped carrier fetches nothing that would measure again.
+  assign ts_new_error_s1 = ts_new_ring[1] ? ts_error_ring[1] : 16'sd0;
+  assign ts_shifted_s1   = 31'(ts_new_error_s1) <<< kt_s1;
 
   always_comb begin
     if (ts_shifted_s1 > 31'(MAX24)) begin
@@ -162,17 +167,20 @@ module sfb_loops (
   // STAGE 3: INTEGRATOR
 
   logic signed [24:0] integ_sum_s3;
+  logic signed [24:0] integ_floor_s3;
   logic signed [23:0] integ_s3;
 
-  assign integ_sum_s3 = 25'(integ_ring[3]) + 25'(error_s3 >>> ki_s3);
+  assign integ_sum_s3   = 25'(integ_ring[3]) + 25'(error_s3 >>> ki_s3);
+  assign integ_floor_s3 = -$signed({2'b00, rate_s3[23:1]});
 
+  // The floor, half the nominal rate, keeps an old error from holding the carrier at rate 0.
   always_comb begin
     if (!active_s3) begin
       integ_s3 = 24'sd0;
+    end else if (integ_sum_s3 < integ_floor_s3) begin
+      integ_s3 = 24'(integ_floor_s3);
     end else if (integ_sum_s3 > 25'(MAX24)) begin
       integ_s3 = MAX24;
-    end else if (integ_sum_s3 < 25'(MIN24)) begin
-      integ_s3 = MIN24;
     end else begin
       integ_s3 = 24'(integ_sum_s3);
     end
@@ -217,6 +225,7 @@ module sfb_loops (
         rate_ring[p]     <= '0;
         ts_error_ring[p] <= '0;
       end
+      ts_new_ring <= '0;
     end else begin
       integ_ring[0]    <= integ_ring[31];
       rate_ring[0]     <= rate_ring[31];
@@ -227,6 +236,7 @@ module sfb_loops (
         ts_error_ring[p] <= ts_error_ring[p-1];
       end
       ts_error_ring[2] <= ts_hit_s1 ? ts_error_s1 : ts_error_ring[1];
+      ts_new_ring      <= {ts_new_ring[30:2], ts_hit_s1, ts_new_ring[0], ts_new_ring[31]};
       integ_ring[4]    <= integ_s3;
       rate_ring[5]     <= rate_next_s4;
     end

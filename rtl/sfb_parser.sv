@@ -214,15 +214,59 @@ module sfb_parser (
   logic [31:0] record_valid_q;
   logic [15:0] record_time_q [32];
   logic [6:0]  record_ptr_q [32];
+  logic        clear_now;
+  logic        clear_waits;
+  logic        held_take;
+  logic        commit_take;
+  logic        commit_held;
+  logic [4:0]  record_index;
+  logic [15:0] record_time_in;
+  logic [6:0]  record_ptr_in;
+
+  // A packet that completes while its carrier's record is taken is held for one clear. The
+  // resampler frees a record one edge after the fetch that reaches it, so a packet completed in
+  // the fetch's own cycle takes the record here. A clear that waits through a hold keeps it.
+  logic        held_valid_q;
+  logic [4:0]  held_carrier_q;
+  logic [15:0] held_time_q;
+  logic [6:0]  held_ptr_q;
+
+  assign clear_now   = ts_clear && run;
+  assign clear_waits = ts_clear && !run;
+  assign held_take   = clear_now && held_valid_q && held_carrier_q == ts_clear_carrier;
+  assign commit_take = commit_pending_q && (!record_valid_q[carrier_q] ||
+                       (clear_now && ts_clear_carrier == carrier_q));
+  assign commit_held = commit_pending_q && !commit_take &&
+                       (!clear_waits || carrier_q == ts_clear_carrier);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid_q   <= 1'b0;
+      held_carrier_q <= '0;
+      held_time_q    <= '0;
+      held_ptr_q     <= '0;
+    end else if (!(clear_waits && held_valid_q)) begin
+      held_valid_q   <= commit_held;
+      held_carrier_q <= carrier_q;
+      held_time_q    <= time_q;
+      held_ptr_q     <= start_q;
+    end
+  end
+
+  // Every packet has a header and a payload word, so commits are at least two cycles apart, and
+  // a held packet and a new one never take a record in the same cycle.
+  assign record_index   = held_take ? held_carrier_q : carrier_q;
+  assign record_time_in = held_take ? held_time_q : time_q;
+  assign record_ptr_in  = held_take ? held_ptr_q : start_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid_q <= 32'd0;
     end else begin
-      if (ts_clear && run) begin
-        record_valid_q[ts_clear_carrier] <= 1'b0;
+      if (clear_now) begin
+        record_valid_q[ts_clear_carrier] <= held_take;
       end
-      if (commit_pending_q) begin
+      if (commit_take) begin
         record_valid_q[carrier_q] <= 1'b1;
       end
     end
@@ -234,9 +278,9 @@ module sfb_parser (
         record_time_q[c] <= 16'd0;
         record_ptr_q[c]  <= 7'd0;
       end
-    end else if (commit_pending_q) begin
-      record_time_q[carrier_q] <= time_q;
-      record_ptr_q[carrier_q]  <= start_q;
+    end else if (held_take || commit_take) begin
+      record_time_q[record_index] <= record_time_in;
+      record_ptr_q[record_index]  <= record_ptr_in;
     end
   end
 

@@ -153,8 +153,7 @@ module sfb_resampler (
 
   // TIMESTAMP RECORD
 
-  // The record is read in stage 1 beside the fetch decision. A record that the parser replaces
-  // in that same cycle is cleared unread by the pulse one edge later.
+  // The record is read in stage 1 beside the fetch decision and freed by a pulse one edge later.
   assign record_valid_s1 = ts_rec_valid[carrier_s1];
   assign record_ptr_s1   = ts_rec_ptr[carrier_s1*7 +: 7];
   assign record_time_s1  = ts_rec_time[carrier_s1*16 +: 16];
