@@ -348,16 +348,19 @@ dict for {gate entries} $gated {
     dict lappend by_tap $tap $pin
   }
 
-  # A gate's few sinks at a tap join its nearest larger group, since a copy with a
-  # handful of registers comes out early.
+  # A gate's few registers at a tap join its nearest larger group of registers, since a
+  # copy with a handful of registers comes out early. The SRAM leaves keep their own
+  # copy at each tap: a copy that drove leaf buffers beside registers stopped the tree
+  # builder (CTS-0900), and one that took the leaves of two SRAMs 1 mm apart got a tree
+  # six levels deep.
   dict for {tap pins} $by_tap {
-    if {[sink_weight $pins] >= $::env(CTS_COPY_MIN)} {
+    if {[string match *_sram $tap] || [sink_weight $pins] >= $::env(CTS_COPY_MIN)} {
       continue
     }
     lassign [centroid $pins] x y
     set nearest ""
     dict for {other other_pins} $by_tap {
-      if {$other eq $tap || [sink_weight $other_pins] < $::env(CTS_COPY_MIN)} {
+      if {$other eq $tap || [string match *_sram $other] || [sink_weight $other_pins] < $::env(CTS_COPY_MIN)} {
         continue
       }
       lassign [centroid $other_pins] other_x other_y
