@@ -16,7 +16,7 @@ $(LAYOUT_NETLIST): $(BUILD)/9_repair.odb flow/write_netlist.tcl
 
 $(ROUTED_NETLIST): $(BUILD)/final/$(DESIGN).def ;
 
-.PHONY: equiv scan-sim xsim
+.PHONY: equiv scan-sim xsim xsim-netlist
 
 # EQUIVALENCE
 
@@ -84,6 +84,18 @@ xsim: tb/xcheck/sfb_xcheck.f tb/xcheck/sfb_xcheck_tb.sv $(RTL)
 	  grep -E '^(PASS|FAIL)|^ERROR|Error|error:' $(XCHECK_DIR)/xcheck.log | grep -v warning | head -n 20; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS four-state check' $(XCHECK_DIR)/xcheck.log; then \
 	    echo "FAIL four-state check: exit $$status, see $(XCHECK_DIR)/xcheck.log"; exit 1; fi
+
+# The same bench on the last netlist, with the kit's cell and SRAM models, so that a
+# register without reset that the RTL's four-state semantics hide shows up too. The
+# scan outputs are left out there (+netlist).
+xsim-netlist: tb/xcheck/sfb_xcheck.f tb/xcheck/sfb_xcheck_tb.sv $(LAST_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	@$(SIM_TOOL) sim -f tb/xcheck/sfb_xcheck.f $(LAST_NETLIST) --top sfb_xcheck_tb --seed $(XCHECK_SEED) \
+	  --threads $(THREADS) +netlist > $(XCHECK_DIR)/xcheck_netlist.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL)|^ERROR|Error|error:' $(XCHECK_DIR)/xcheck_netlist.log | grep -v warning | head -n 20; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS four-state check' $(XCHECK_DIR)/xcheck_netlist.log; then \
+	    echo "FAIL four-state check of $(LAST_NETLIST): exit $$status, see $(XCHECK_DIR)/xcheck_netlist.log"; exit 1; fi
 
 # REVISION 2 AGAINST REVISION 1: RTL AGAINST RTL, THROUGH NETLISTS
 
