@@ -4,7 +4,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/sfb.toml
 
 check: model-test unit-tests signoff-function signoff-coverage place signoff-early check-floorplan route check-slack \
-  check-held-slew check-clocks check-trunk check-abstract check-exceptions check-power-sources equiv scan-sim xsim
+  check-held-slew check-clocks check-trunk check-abstract check-exceptions check-power-sources equiv scan-sim xsim xsim-netlist
 
 model-test:
 	$(PYTHON) model/test_model.py

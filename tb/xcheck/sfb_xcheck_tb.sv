@@ -80,7 +80,11 @@ module sfb_xcheck_tb;
 
   // CONTROL OUTPUTS
 
-  wire [27:0] controls = {scan_out, ring_dout, ring_dout_strobe, if_frame, if_valid, ing_ready};
+  // In a stitched netlist scan_out is the last flop of each chain, which no functional
+  // reset sets, so a netlist run (+netlist) leaves it out.
+  bit         netlist = $test$plusargs("netlist");
+  wire [15:0] scan_seen = netlist ? 16'h0000 : scan_out;
+  wire [27:0] controls = {scan_seen, ring_dout, ring_dout_strobe, if_frame, if_valid, ing_ready};
 
   function automatic string describe(logic [27:0] value);
     return $sformatf("ing_ready %b if_valid %b if_frame %b ring_dout_strobe %b ring_dout %b scan_out %b",
