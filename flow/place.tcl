@@ -52,6 +52,31 @@ puts "IF output region: $members registers, x [expr {$left / double($dbu)}] to [
 # PLACEMENT
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# ARRANGEMENT
+
+# The WOLA must stand in the north band of the history SRAMs and the IFFT in the south
+# band. The placer also finds the mirror of this, and a change of the netlist or the
+# seed can move it there: with the WOLA in the south band, beside the facing pin rows
+# of six SRAMs, the routes ran 3,100 tracks over 115 % and the ECO stages could not
+# mend the slew. A placement in the mirror arrangement stops here.
+proc mean_register_y {prefix} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${prefix}.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set wola_y [mean_register_y u_wola]
+set ifft_y [mean_register_y u_ifft]
+puts [format "arrangement: WOLA registers at y %.0f um on average, IFFT registers at y %.0f um" $wola_y $ifft_y]
+if {$wola_y <= $ifft_y} {
+  error "the placement put the WOLA south of the IFFT, the arrangement that does not route"
+}
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

@@ -105,7 +105,10 @@ SCAN_VARS = SCAN_CHAINS SCAN_LOCKUP_CELL
 # PLACEMENT
 
 export PLACE_DENSITY = 0.62
-export PLACE_SEED = 1
+# The placer lands in one of two mirror arrangements of the WOLA and the IFFT, and the
+# netlist tips it. Seeds 1 and 3 put revision 2's WOLA in the south band, which the
+# placement stage's arrangement check refuses; seed 2 gives the arrangement that routes.
+export PLACE_SEED = 2
 export IF_REGION_DEPTH = 60
 PLACE_VARS = PLACE_DENSITY PLACE_SEED IF_REGION_DEPTH MACRO_HALO
 
