@@ -663,65 +663,6 @@ plan carries every fix.
        that the loop's effect grows as the rate falls.
      - plan text
 
-Bins word gates
----------------
-
-The bins' 128 word gates sat behind the bins' data-path gate, so the words were a
-gate deeper than every other core sink, and an early branch from the core root made
-up for it. In revision 2's placement that branch runs 2.5 to 3.1 mm and set the
-core insertion at 4.69 to 5.00 ns (R2-14, and the placement of the mended RTL).
-The word gates now take the ungated clock with ``run`` in their enables (plan, Core
-clock tree). The change was reviewed before its RTL was written, by a reviewer with
-only the requirements and the changed plan.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 34 8 30 22
-
-   * - Id
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - B1
-     - A word gate has 28 registers, under the 40 of the copy rule, and has no
-       larger group of its own to join; merged into another gate's group, a
-       word would load whenever that gate opens.
-     - serious
-     - A gate with fewer than 40 registers in all gets no copies and hangs on
-       its tap's balance buffers like a register. A group joins only a larger
-       group of the same gate, and copies take their own gate's enable nets.
-     - ``make equiv`` and the sign-off's ``equiv`` on the routed netlist
-   * - B2
-     - On the taps the 128 word gates would add 0.45 to 0.9 pF to one or two tap
-       drivers, over their delay and slew budget.
-     - serious
-     - The word gates hang about seven to a balance buffer, which the cluster
-       balance delays with the rest.
-     - clock report and the slew stage of the layout run
-   * - B3
-     - The skew budget's parts (0.2, 0.3 and 0.13 ns) add to 0.63 ns, over the
-       0.6 ns limit.
-     - minor
-     - None in the tree: the parts add only where the extremes meet, and the
-       builder's 0.3 ns is a limit. The plan says so, and the limit is judged
-       on the routed design.
-     - clock report (skew at ss)
-   * - B4
-     - The plan's revision 2 budget still blamed the early branch and gave no
-       figures for the new path.
-     - minor
-     - The section is rewritten with the layout run's figures.
-     - plan, Insertion budget of revision 2
-   * - B5
-     - The change edits the RTL after the freeze, and the old and new gating
-       match only if every word gate keeps the scan enable of the bins' gate.
-     - minor
-     - The word gates keep ``scan_en`` as their test enable. The main bench,
-       the bins unit bench and the scan shift on the routed netlist run the new
-       RTL, and ``make equiv`` proves the netlists against it.
-     - bins unit bench (``make unit-sfb_bins``); ``make scan-sim``
-
 Known weaknesses
 ----------------
 

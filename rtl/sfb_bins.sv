@@ -127,16 +127,13 @@ module sfb_bins (
   // STORAGE
 
   // Every word has a clock gate of its own, opened only in the cycle that writes it, so
-  // the 3584 storage bits are plain flip-flops without a load multiplexer. The word gates
-  // take the ungated clock with run in their enables: behind the bins' gate they would
-  // put the words one gate deeper than every other register of the core tree.
+  // the 3584 storage bits are plain flip-flops without a load multiplexer.
   logic [27:0] stored [2][64];
   logic        filled [2][64];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar k = 0; k < 64; k++) begin : g_bin
       logic        write_here;
-      logic        write_open;
       logic        read_here;
       logic        word_clk;
       logic [27:0] word_q;
@@ -144,11 +141,10 @@ module sfb_bins (
 
       assign write_here = write_2_q & (bank_2_q == b) & (bin_2_q == k);
       assign read_here = reading_q & (read_bank_q == b) & (read_index_q == 5'(k % 32));
-      assign write_open = write_here & run;
 
       sfb_clock_gate u_gate (
-        .clk     (clk),
-        .en      (write_open),
+        .clk     (gclk),
+        .en      (write_here),
         .test_en (scan_en),
         .gclk    (word_clk)
       );
