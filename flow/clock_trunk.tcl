@@ -126,7 +126,9 @@ foreach load [get_pins -of_objects $root_net -filter "direction == input"] {
 }
 # The SRAM leaves of a gate take a copy of their own at each tap, which drives them
 # directly: behind the leaf buffer they then arrive with the registers of the gate's
-# other copies.
+# other copies. The SRAM write clock pins take another, so that the cluster balance
+# judges them apart from registers: among registers the builder left some of them
+# 0.6 ns early.
 set sram_leaf_nets [names [get_nets $leaf_nets]]
 set gated [dict create]
 foreach gate $top_gates {
@@ -135,9 +137,19 @@ foreach gate $top_gates {
     set cell [get_property $load instance]
     if {[get_property $cell is_buffer] && [dict exists $sram_leaf_nets [get_full_name [output_net $cell]]]} {
       set tap ${tap}_sram
+    } elseif {[get_property $cell is_memory]} {
+      set tap ${tap}_write
     }
     dict lappend gated [get_full_name $gate] $tap $load
   }
+}
+
+proc tap_base {tap} {
+  return [regsub {_(sram|write)$} $tap {}]
+}
+
+proc own_copy {tap} {
+  return [regexp {_(sram|write)$} $tap]
 }
 
 proc centroid {pins} {
@@ -160,7 +172,7 @@ dict for {tap pins} $ungated {
 }
 dict for {gate entries} $gated {
   foreach {tap pin} $entries {
-    dict lappend tap_sinks [string map {_sram ""} $tap] $pin
+    dict lappend tap_sinks [tap_base $tap] $pin
   }
 }
 set tap_points [dict create]
@@ -287,7 +299,11 @@ if {[llength $second_gates] > 0} {
     set start_y [expr {$root_y - 5.44 - 2.72 * $branch}]
     set across [expr {abs($start_x - $end_x)}]
     set down [expr {abs($start_y - $end_y)}]
-    set pairs [expr {max(0, int(ceil(($across + $down) / $::env(CTS_EARLY_SEGMENT) / 2.0 - 0.5)))}]
+    # Rounded up, so that no stage drives more than a segment: rounded to the nearest,
+    # the stages of a 2.8 mm branch came out 711 um long and the first one's driver on
+    # the root reached 0.500 ns of slew at ss.
+    set length [expr {$across + $down}]
+    set pairs [expr {$length <= $::env(CTS_EARLY_SEGMENT) ? 0 : int(ceil($length / $::env(CTS_EARLY_SEGMENT) / 2.0))}]
     set net $early_root_net
     for {set step 0} {$step <= 2 * $pairs} {incr step} {
       set along [expr {$pairs == 0 ? 0.0 : ($across + $down) * $step / (2.0 * $pairs)}]
@@ -321,10 +337,10 @@ proc sink_weight {pins} {
   return $weight
 }
 
-# Sinks are cut into clusters of about CTS_COPY_SINKS registers by halving along the
-# longer side at the median, so that each copy's own tree needs two levels.
-proc clusters {pins} {
-  if {[sink_weight $pins] <= $::env(CTS_COPY_SINKS) || [llength $pins] < 2} {
+# Sinks are cut into clusters of about the given number of registers by halving along
+# the longer side at the median, so that each copy's own tree needs two levels.
+proc clusters {pins size} {
+  if {[sink_weight $pins] <= $size || [llength $pins] < 2} {
     return [list $pins]
   }
   set points [lmap pin $pins {concat [pin_location $pin] [list $pin]}]
@@ -333,7 +349,7 @@ proc clusters {pins} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]]] [clusters [lrange $sorted $half end]]]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
 }
 
 # Each data-path gate gets a copy for every cluster of its sinks at each tap, at the
@@ -349,18 +365,18 @@ dict for {gate entries} $gated {
   }
 
   # A gate's few registers at a tap join its nearest larger group of registers, since a
-  # copy with a handful of registers comes out early. The SRAM leaves keep their own
-  # copy at each tap: a copy that drove leaf buffers beside registers stopped the tree
-  # builder (CTS-0900), and one that took the leaves of two SRAMs 1 mm apart got a tree
-  # six levels deep.
+  # copy with a handful of registers comes out early. The SRAM pins and leaves keep
+  # their own copies at each tap: a copy that drove leaf buffers beside registers
+  # stopped the tree builder (CTS-0900), and one that took the leaves of two SRAMs
+  # 1 mm apart got a tree six levels deep.
   dict for {tap pins} $by_tap {
-    if {[string match *_sram $tap] || [sink_weight $pins] >= $::env(CTS_COPY_MIN)} {
+    if {[own_copy $tap] || [sink_weight $pins] >= $::env(CTS_COPY_MIN)} {
       continue
     }
     lassign [centroid $pins] x y
     set nearest ""
     dict for {other other_pins} $by_tap {
-      if {$other eq $tap || [string match *_sram $other] || [sink_weight $other_pins] < $::env(CTS_COPY_MIN)} {
+      if {$other eq $tap || [own_copy $other] || [sink_weight $other_pins] < $::env(CTS_COPY_MIN)} {
         continue
       }
       lassign [centroid $other_pins] other_x other_y
@@ -390,13 +406,13 @@ dict for {gate entries} $gated {
     }
     set groups_of_tap {}
     if {$gate_loads ne {}} {
-      foreach cluster [clusters [concat {*}$gate_loads]] {
+      foreach cluster [clusters [concat {*}$gate_loads] $::env(CTS_EARLY_COPY_SINKS)] {
         lappend groups_of_tap [list early_[early_branch [lindex [centroid $cluster] 0]] $cluster]
       }
     }
     if {$other_loads ne {}} {
-      foreach cluster [clusters $other_loads] {
-        lappend groups_of_tap [list [string map {_sram ""} $tap] $cluster]
+      foreach cluster [clusters $other_loads $::env(CTS_COPY_SINKS)] {
+        lappend groups_of_tap [list [tap_base $tap] $cluster]
       }
     }
     foreach entry $groups_of_tap {
@@ -447,7 +463,7 @@ set balance_master [[ord::get_db] findMaster $::env(CTS_BALANCE_BUFFER)]
 set balance_nets {}
 dict for {tap pins} $ungated {
   set part 0
-  foreach cluster [clusters $pins] {
+  foreach cluster [clusters $pins $::env(CTS_COPY_SINKS)] {
     set master $balance_master
     if {[llength $cluster] < $::env(CTS_COPY_MIN)} {
       set master [[ord::get_db] findMaster $::env(CTS_SMALL_BALANCE_BUFFER)]

@@ -151,9 +151,13 @@ export CTS_EARLY_FEED_CELL = sky130_fd_sc_hd__clkinv_8
 # stays under 0.4 ns, and the shorter stages of the branch arrive sooner.
 export CTS_EARLY_SEGMENT = 600
 # Taps per region. With three in the middle column one tap drove 20 loads at 0.48 ns of
-# slew at ss (R26), too close to the limit, so the column has four.
-export CTS_TAP_SPLITS = north 3 middle 4 bands 1 upper 2 lower 3
+# slew at ss (R26), too close to the limit, so the column has four. The north-west block
+# has four, since its middle tap reached 0.509 ns with three (R2-14).
+export CTS_TAP_SPLITS = north 4 middle 4 bands 1 upper 2 lower 3
 export CTS_COPY_SINKS = 200
+# Registers behind each copy on the early branches. A bins copy of 200 drove seven bin
+# gates in 0.67 ns (R2-14); at 100 it drives three or four.
+export CTS_EARLY_COPY_SINKS = 100
 export CTS_COPY_MIN = 40
 # How far a tap may lie from the latest one before it is delayed, and how far ahead
 # the branch for the second gates (the bins') is held.
@@ -168,14 +172,17 @@ export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 # stay before the latest core register.
 export CTS_CLUSTER_DELAYS = sky130_fd_sc_hd__clkdlybuf4s18_2 0.6 sky130_fd_sc_hd__clkbuf_4 0.4 \
   sky130_fd_sc_hd__clkbuf_8 0.3 sky130_fd_sc_hd__clkbuf_16 0.2
-export CTS_CLUSTER_TOLERANCE = 0.2
+# At 0.2 ns a cluster up to 0.4 ns early took no cell, since none is shorter than
+# 0.2 ns, and the builder's own spread in the early upper clusters (0.28 ns) came on top.
+export CTS_CLUSTER_TOLERANCE = 0.1
 export CTS_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_4
 export CTS_SMALL_BALANCE_BUFFER = sky130_fd_sc_hd__clkdlybuf4s18_2
 # The builder's cells behind the gates: inverters, which take about half a buffer's
-# delay at the same drive.
-export CTS_TREE_CELLS = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+# delay at the same drive. No clkinv_2: chains of them padding a west band cluster
+# came out 0.22 ns later routed than estimated and set the core's insertion (R2-17).
+export CTS_TREE_CELLS = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 CTS_VARS = CTS_MAX_SKEW CTS_SMALL_BUFFER CTS_BRANCH_BUFFER SRAM_LEAF_SIZE SRAM_LEAF_BUFFER TIE_CELL MACRO_HALO \
-  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_EARLY_FEED_CELL CTS_EARLY_SEGMENT CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_CLUSTER_DELAYS CTS_CLUSTER_TOLERANCE CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
+  CTS_TRUNK_CELL CTS_TRUNK_SEGMENT CTS_ROOT_CELL CTS_EARLY_ROOT_CELL CTS_EARLY_BRANCHES CTS_EARLY_FEED_CELL CTS_EARLY_SEGMENT CTS_SMALL_BALANCE_BUFFER CTS_TAP_SPLITS CTS_COPY_SINKS CTS_EARLY_COPY_SINKS CTS_COPY_MIN CTS_TAP_TOLERANCE CTS_SECOND_GATE_LEAD CTS_TAP_DELAYS CTS_CLUSTER_DELAYS CTS_CLUSTER_TOLERANCE CTS_GATE_CELL CTS_BALANCE_BUFFER CTS_TREE_CELLS SCAN_LOCKUP_CELL
 
 # The specification's targets: skew and insertion in ns for each clock, and the
 # narrowest pulse at the core root.
