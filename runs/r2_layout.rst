@@ -1,4 +1,4 @@
-R2-1 to R2-14: revision 2 laid out anew
+R2-1 to R2-21: revision 2 laid out anew
 ========================================
 
 Revision 2 is the merged RTL of commit ``ffdb6b9`` synthesised and laid out
@@ -134,6 +134,38 @@ Runs
      - tree builder stopped, now naming one gate copy's net of the
        middle column, ``u_carrier_path_u_gate_u_cell_middle_3_1_clock``, whose
        copy, tap and 97 registers are connected as in passing runs; not taken
+   * - R2-16
+     - the tree builder's stop traced at the tree stage on R2-14's placement,
+       then the SRAM leaves given gate copies of their own (commit ``41e52d6``)
+     - each net named by a stop drove SRAM leaf buffers beside registers; with
+       the leaves apart, four north taps, copies of 100 to 180 registers and
+       ``-clk_nets`` all pass; tree stage 4.024 to 4.590 ns, skew 0.566 ns
+   * - R2-17
+     - copies of 100 registers for every gate, five north taps
+     - tree stage 3.781 to 4.299 ns, skew 0.518 ns; global route -0.372 ns
+       after the second route, the slew stage stopped at -0.236 ns
+   * - R2-18
+     - copies of 100 on the early branches only, four north taps, SRAM write
+       clock pins on copies of their own, cluster tolerance 0.1 ns
+     - tree stage 3.867 to 4.319 ns; routed 4.024 to 4.538 ns, skew 0.514 ns;
+       setup +0.119 / +0.676 / +1.025 ns, hold +0.123 ns; the early root's net
+       at 0.500 ns of slew
+   * - R2-19
+     - R2-18 without clkinv_2 in the builder
+     - routed 4.013 to 4.455 ns (A), skew 0.442 ns; setup +0.062 / +1.815 /
+       +0.756 ns, hold +0.132 ns; the early root's net still at 0.500 ns
+   * - R2-20
+     - R2-19 with the early branch stages rounded up to at most 600 um
+       (commit ``66194f0``)
+     - routed 3.950 to 4.397 ns (A) and 3.964 to 4.413 ns (B), skew 0.447 and
+       0.449 ns; setup +0.111 / +1.864 / +0.996 ns, hold +0.123 / +0.123 /
+       +0.176 ns; no held net over 0.47 ns; final DEF sha256
+       ``8d483cf51f6bd09c...``
+   * - R2-21
+     - R2-20's flow committed, built from an empty build folder
+     - the same final DEF as R2-20 (sha256 ``8d483cf51f6bd09c...``), the same
+       figures; check-clocks, check-held-slew and check-slack pass without the
+       rows clock-tree and held-slew
 
 Runs on the routed netlist of R2-14
 -----------------------------------
@@ -201,12 +233,82 @@ delays every other cluster to within 0.2 ns of them, so the whole tree comes
 late. Holding the bins in the north block with a region did not work, because
 the layout tool's region keeps every other cell out of it.
 
-The tree builder stopped, unable to join a tree to its root (the message is in
-``tools/README.rst``), in six of the twelve tree variants. Release 1.1's trial A4
-saw the same stop with a gate copy for every 100 registers, and R2-15's message
-names a copy of 97 registers. Copies of 100 to 200 registers come out of every
-variant, though, passing ones too, so the trigger is not found. The variants that
-stopped differ from ones that passed by one cell or one tap.
+The tree builder stopped, unable to join a tree to its root, in six of the twelve
+tree variants of R2-6 to R2-15. The trigger is a gate copy that drives SRAM leaf
+buffers beside registers (R2-16). A gate's few sinks at a tap joined its nearest
+larger group, and a group of one or two SRAM leaves joined registers that way. With
+``-clk_nets`` the builder names such a net: in R2-15's placement the copy
+``u_carrier_path_u_gate_u_cell_middle_3_1`` drove 96 registers and the leaf buffer
+of a playout SRAM, and with copies of 150 registers the stop named the WOLA gate's
+net, which drove 6 leaf buffers and 28 registers. Without ``-clk_nets`` the stop
+came and went with the rest of the tree: leaving the leaf nets to the builder
+turned a passing variant into a stop and a stopping one into a pass. Holding the
+leaf buffers with ``set_dont_touch``, or naming them to the builder as leaves of
+the tree, changed nothing. With the
+leaves on copies of their own, each variant that had stopped passes.
+
+Bins' path
+~~~~~~~~~~
+
+We kept revision 2's placement. The placer puts the bins between the carrier path,
+which writes them, and the IFFT, which reads them, because the wire is shorter
+there: 4.39 m of HPWL at the end of global placement, against 4.67 m for release
+1.1's netlist placed with its own flow on this machine, where the bins lay in the
+north-west block. Neither the IF output region nor the placer's register spreading
+moves them: without the one or the other, the bins stay in the middle column.
+
+The bins' path was slow in its copy as much as in its branch. At the tree stage of
+R2-14's flow the latest bins register took 1.82 ns of branch, 0.67 ns in a copy
+that drove seven bin gates, 0.53 ns in the bin gate and 0.38 ns of leaves. Copies
+of 100 registers drive three or four bin gates, and the latest bins register fell
+from 4.59 to 4.26 ns. Copies of 100 for every gate (R2-17) took 0.1 to 0.2 ns
+of clock skew away from the WOLA paths from the multipliers to the adder trees,
+which had it in their favour, and setup failed after the second global route.
+The early branch stages were 711 um long, since their count was rounded to the
+nearest: rounded up, they are 474 um, the first is a clkinv_8, and the branch
+arrives sooner.
+
+Once the bins came early, the routed tree ran 0.22 ns later than the estimate at
+the tree stage (R2-18), behind chains of clkinv_2 with which the builder padded a
+cluster of carrier path registers in the west bands. Without clkinv_2 the routed
+latest sink comes 0.12 to 0.16 ns after the estimate (R2-19, R2-20).
+
+.. list-table:: R2-14 and R2-20, routed (flow's extraction and clock report at ss)
+   :header-rows: 1
+
+   * - Figure
+     - R2-14
+     - R2-20
+   * - core sinks, mode A (ns)
+     - 4.036 to 4.694
+     - 3.950 to 4.397
+   * - core sinks, mode B (ns)
+     - 4.055 to 4.713
+     - 3.964 to 4.413
+   * - core skew, A / B (ns)
+     - 0.658 / 0.658
+     - 0.447 / 0.449
+   * - worst held clock net at ss (ns)
+     - 0.509 (tap north_1)
+     - 0.462 (group middle)
+   * - setup at ss, A / B / shift (ns)
+     - +0.120 / +1.873 / +0.214
+     - +0.111 / +1.864 / +0.996
+   * - hold at ff, A / B / shift (ns)
+     - +0.127 / +0.127 / +0.127
+     - +0.123 / +0.123 / +0.176
+   * - root phases at ss, mode A (ns)
+     - 4.511 / 4.531
+     - 4.512 / 4.530
+
+At the tree stage some trials were dropped without routing. Clock delay cells
+ahead of the early tap drivers made an SRAM leaf of a delayed upper tap the latest
+sink (4.582 ns), as in R26 and R27. SRAM leaf copies left out of the builder drove
+their leaves directly and took 2.07 ns. With copies of 100 for every gate, four
+north taps left tap north_2 at 0.483 ns of estimated slew.
+
+Not checked: the sign-off on R2-20 or R2-21, the equivalence, scan shift, four-state
+and switching runs on their routed netlists, and the views beyond the abstract.
 
 RB1: release 1.1 rebuilt
 ------------------------
