@@ -99,20 +99,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=switch",
       "+test=playout",
       "+test=errors",
       "+test=registers",
       "+test=inhibit",
       "+test=loops",
-      "+test=timestamps",
       "+test=resets +reset=core",
       "+test=resets +reset=pkt",
       "+test=resets +reset=ring",
       "+test=resets +reset=min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=start_b",
-      "+test=resets +reset=core_ingress"
+      "+test=start_b"
     ]
   },
   "spec": "doc/plan.rst",

@@ -130,7 +130,8 @@ copies of the released sources, which revision 2 holds as ordinary source.
        Each side clears its own pointer synchronously, and the minimum
        reset length lets every domain see it.
      - sign-off ``crossings`` (reset scheme); main bench ``+test=resets``
-       runs, ``+test=resets +reset=core_ingress`` for ``ing_ready``
+       runs, the full-rate core resets of ``+test=resets +reset=core`` for
+       ``ing_ready``
    * - S3
      - A clock switch cut a frame short, so the IFFT took 40 of 64 points
        and history words 20 to 31 kept an old pair for 12 frames.
@@ -562,7 +563,7 @@ plan carries every fix.
      - serious
      - A packet takes the record only when it is free, so the record names
        the first packet completed after the last measurement.
-     - main bench ``+test=timestamps`` (case
+     - main bench ``+test=loops`` (case
        ``timestamps_1``); ``make model-test`` (``record``)
    * - M2
      - A packet 40 frames early: its error entered the loop in every frame,
@@ -571,7 +572,7 @@ plan carries every fix.
      - serious
      - A measurement enters the loop once (``e_new``), and the integrator
        has a floor at half of ``CARRIER_RATE``.
-     - main bench ``+test=timestamps`` (case
+     - main bench ``+test=loops`` (case
        ``timestamps_2``); carrier unit bench (``make unit-sfb_carrier``,
        floor reached); ``make model-test``
    * - M3
@@ -601,7 +602,7 @@ plan carries every fix.
      - serious
      - The ingress has its own synchroniser of the core reset port, which
        clears ``ing_ready`` and the core-up flag as the reset asserts (S2).
-     - main bench ``+test=resets +reset=core_ingress``
+     - main bench ``+test=resets +reset=core`` (full-rate core resets)
    * - M6
      - The fill term alone can hold a carrier at rate 0: with
        ``CARRIER_RATE`` 2\ :sup:`22`, ``FILL_TARGET`` 24 and KF - KP = 17,
@@ -620,7 +621,7 @@ plan carries every fix.
      - The plan gives ``e_ts`` as signed, ``CARRIER_RATE`` and ``R`` as
        unsigned, and ``R`` formed without overflow before its clamp, as the
        RTL has them.
-     - main bench ``+test=timestamps`` (an early
+     - main bench ``+test=loops`` (an early
        packet's negative error) and ``+test=loops``
    * - M8
      - The record rule named neither the cycle of a completion against the

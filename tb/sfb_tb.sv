@@ -82,6 +82,7 @@ module sfb_tb;
   real period_scan = 40.0;
   real watchdog_us = 4000.0;
   bit reset_exact = 1'b0;
+  string later_cases[$];          // cases run after a core reset, in the same run
 
   // CLOCKS
 
@@ -1650,10 +1651,10 @@ module sfb_tb;
       pkt_reset_at_mark();
     else if (test_name == "resets" && reset_name == "ring")
       ring_reset_in_flight(hook == 1);
+    else if (case_name == "timestamps_1" && hook == 1)
+      restart_into("timestamps_2");
     else if (test_name == "loops")
       restart_into($sformatf("loops_%0d", int'(case_name.substr(6, 6).atoi()) + 1));
-    else if (test_name == "timestamps" && hook == 1)
-      restart_into("timestamps_2");
     else if (test_name == "registers" && hook == 1)
       ring_forwarding();
     else if (test_name == "registers" && hook == 2)
@@ -1910,7 +1911,7 @@ module sfb_tb;
     trace_packets = $test$plusargs("trace_packets");
     if ($value$plusargs("period_ns=%f", period_ns))
       period_a = period_ns;
-    reset_exact = test_name == "start_b" || (test_name == "resets" && reset_name == "core_ingress");
+    reset_exact = test_name == "start_b";
     rng_state = rng_state ^ (seed * 32'h0101_0101) ^ 32'h5A5A_0F0F;
     framer_rng_state = framer_rng_state ^ (seed * 32'h0011_0011);
     void'(random32());
@@ -1932,20 +1933,22 @@ module sfb_tb;
       end
       "switch", "playout", "errors", "registers": next_case = test_name;
       "inhibit": next_case = "inhibit_1";
-      "start_b": next_case = "start_b_1";
-      "loops": next_case = "loops_1";
-      "timestamps": next_case = "timestamps_1";
+      "start_b": begin
+        next_case = "start_b_1";
+        later_cases.push_back("switch");
+      end
+      "loops": begin
+        next_case = "loops_1";
+        later_cases.push_back("timestamps_1");
+      end
       "resets": begin
         case (reset_name)
-          "core": next_case = "resets_core_1";
+          "core": begin
+            next_case = "resets_core_1";
+            later_cases.push_back("core_ingress");
+          end
           "pkt": next_case = "resets_pkt";
           "ring": next_case = "resets_ring";
-          "core_ingress": begin
-            core_resets_full_rate();
-            framer_clear();
-            wait_ring_cycles(16);
-            next_case = "resets_core_3";
-          end
           "min": begin
             reset_sweep();
             framer_clear();
@@ -1963,6 +1966,26 @@ module sfb_tb;
       name = next_case;
       next_case = "";
       run_case(name);
+    end
+
+    // The bench may have twelve runs at most, so some runs go on after a core reset with
+    // the cases of another: the full-rate core resets, the timestamps, the switch.
+    while (later_cases.size() > 0) begin
+      name = later_cases.pop_front();
+      if (name == "core_ingress") begin
+        restart_into("");
+        core_resets_full_rate();
+        framer_clear();
+        wait_ring_cycles(16);
+        next_case = "resets_core_3";
+      end
+      else
+        restart_into(name);
+      while (next_case != "") begin
+        name = next_case;
+        next_case = "";
+        run_case(name);
+      end
     end
     wait_ring_cycles(4);
     finish_bench();
