@@ -101,6 +101,9 @@ xsim-netlist: tb/xcheck/sfb_xcheck.f tb/xcheck/sfb_xcheck_tb.sv $(LAST_NETLIST)
 
 # Proves the merged RTL of revision 2 (rtl/, or the folder REV1_EQUIV_IMPL) equal to
 # revision 1's patched RTL, the ID constant aside, from a reset of the register file on.
+# It held for the RTL of commit ffdb6b9 (run EQ3). Revision 2's mends of frame timing,
+# the ingress and the loops change the function, so on later RTL it fails by design;
+# give REV1_EQUIV_IMPL a folder with ffdb6b9's rtl/ to repeat EQ3.
 #
 # eqcheck takes RTL only on the golden side, as gatesyn ref's print in Yosys's word
 # cells; it refuses that print and plain RTL as the candidate (exit 3), which must be a
