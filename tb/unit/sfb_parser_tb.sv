@@ -111,7 +111,8 @@ module sfb_parser_tb;
   string       required [] = '{"bad tag", "header with last", "disabled carrier", "buffer full",
                                "cut by a new header", "cut by the ingress reset", "stray word",
                                "committed", "commit wraps", "record refused", "taken after the fetch",
-                               "taken in the fetch cycle", "refused before the fetch"};
+                               "taken in the fetch cycle", "refused before the fetch",
+                               "taken through a hold"};
 
   task automatic fail(input string text);
     errors++;
@@ -190,9 +191,20 @@ module sfb_parser_tb;
   // fetch in the completion cycle. The stand-in resampler pulses its clear one cycle after the
   // fetch, clear_delay cycles after the completion, so a delay of 0 or 1 frees the record in time
   // and a delay of 2 frees it only after the packet has gone by.
+  // With the data path held the fetch's cycle lasts until the resume, so the first packet of
+  // waiting_carrier completed in the hold takes the record that the waiting clear frees.
+  int waiting_carrier;
+
   function automatic void model_record(input int carrier);
     bit held;
     held = model_rec_valid[carrier];
+    if (held && carrier == waiting_carrier) begin
+      note("taken through a hold");
+      waiting_carrier = -1;
+      model_rec_time[carrier] = model_time;
+      model_rec_ptr[carrier]  = model_start;
+      return;
+    end
     if (clear_delay == 2) begin
       model_rec_valid[carrier] = 1'b0;
       if (held) begin
@@ -499,6 +511,27 @@ module sfb_parser_tb;
     end
   endtask
 
+  // A fetch reaches the record and the data path is held from the next cycle, so the clear
+  // stays on the port until the resume.
+  task automatic hold_clear(input int carrier);
+    @(negedge clk);
+    ts_clear         <= 1'b1;
+    ts_clear_carrier <= 5'(carrier);
+    run              <= 1'b0;
+    waiting_carrier  = carrier;
+  endtask
+
+  task automatic resume_clear();
+    @(negedge clk);
+    run <= 1'b1;
+    @(negedge clk);
+    ts_clear <= 1'b0;
+    if (waiting_carrier >= 0) begin
+      model_rec_valid[waiting_carrier] = 1'b0;
+    end
+    waiting_carrier = -1;
+  endtask
+
   // SEQUENCE
 
   initial begin
@@ -515,6 +548,7 @@ module sfb_parser_tb;
     clear_delay      = -1;
     clear_wait       = -1;
     clear_for        = 0;
+    waiting_carrier  = -1;
     gap_percent      = 30;
     rd_en            = 1'b0;
     rd_carrier       = 5'd0;
@@ -619,6 +653,26 @@ module sfb_parser_tb;
       check_state($sformatf("clear %0d cycles after the commit", delay));
     end
     consume_all(3);
+
+    // A clear of carrier 3 waiting through a hold. Carrier 9's packet completes first and gets
+    // no record, and the packet of carrier 3 behind it must take the one being freed.
+    consume_all(9);
+    if (!model_rec_valid[3]) begin
+      send_packet(3, 1);
+    end
+    if (!model_rec_valid[9]) begin
+      send_packet(9, 1);
+    end
+    drain();
+    hold_clear(3);
+    repeat (3) @(negedge clk);
+    send_packet(9, 2);
+    send_packet(3, 2);
+    drain();
+    resume_clear();
+    check_state("clear waiting through a hold");
+    consume_all(3);
+    consume_all(9);
 
     // Random traffic over all carriers, the read pointers moving at quiet times.
     for (int c = 0; c < 32; c++) begin
