@@ -78,13 +78,14 @@ models are run-time copies with their per-access messages turned off.
 Results
 -------
 
-The netlist run is on revision 2's layout (run R2-14, commit ``37defcc``), the
-netlist ``build/final/sfb.v`` of that build (sha256 ``25ad22c5a3e54dc0``), with
-the testbench and the RTL run at the same commit. It took 72 s. Both runs pass
+The netlist run is on the layout of revision 2's mended RTL (run R2-35), the
+netlist ``build/final/sfb.v`` of that build (sha256 ``2caabedf128f9270``), with
+the testbench and the RTL run at commit ``571421b``. It took 71 s. Both runs pass
 all 32 cases, and the netlist run printed exactly the RTL run's table, so one
-table serves for both. The same table came from release 1.1's layout (R30,
-commit ``d3f216b``) and from the layouts of R10 and R22, since the inhibit is
-not applied in these cases.
+table serves for both. The same table came from R2-14's layout, from release
+1.1's (R30, commit ``d3f216b``) and from the layouts of R10 and R22, since the
+inhibit is not applied in these cases and the mends do not touch a switch once
+the data path has started.
 
 .. csv-table:: Switching cases (times in ns)
    :header: Case, Switch, Offset, Shortest high, Shortest low, Longest low, Resume strobe, Cycles after strobe, Samples compared, Differ, RTL, Netlist
@@ -151,7 +152,7 @@ come from static timing of the routed design, below.
 Root phases on the routed design
 --------------------------------
 
-The clock report of the same layout (R2-14, extracted parasitics) gives the
+The clock report of the same layout (R2-35, extracted parasitics) gives the
 delay of each source edge to the core root; release 1.1's R30 is in brackets. The high phase is the half period
 plus the fall delay less the rise delay.
 
@@ -171,52 +172,52 @@ waveform, which is 50 %. This is an assumption of every figure below.
      - Result
    * - A
      - ss
-     - 1.190 (1.196)
-     - 1.180 (1.182)
-     - 4.511 (4.508)
-     - 4.531 (4.534)
+     - 1.170 (1.196)
+     - 1.163 (1.182)
+     - 4.514 (4.508)
+     - 4.528 (4.534)
      - pass
    * - A
      - tt
-     - 0.629 (0.633)
-     - 0.632 (0.631)
-     - 4.525 (4.519)
-     - 4.517 (4.523)
+     - 0.620 (0.633)
+     - 0.621 (0.631)
+     - 4.522 (4.519)
+     - 4.520 (4.523)
      - pass
    * - A
      - ff
-     - 0.416 (0.419)
-     - 0.420 (0.419)
-     - 4.525 (4.522)
-     - 4.517 (4.520)
+     - 0.411 (0.419)
+     - 0.413 (0.419)
+     - 4.523 (4.522)
+     - 4.519 (4.520)
      - pass
    * - B
      - ss
-     - 1.208 (1.226)
-     - 1.199 (1.215)
-     - 5.416 (5.415)
-     - 5.434 (5.435)
+     - 1.201 (1.226)
+     - 1.190 (1.215)
+     - 5.414 (5.415)
+     - 5.436 (5.435)
      - pass
    * - B
      - tt
-     - 0.641 (0.649)
-     - 0.639 (0.647)
-     - 5.424 (5.422)
-     - 5.426 (5.428)
+     - 0.637 (0.649)
+     - 0.634 (0.647)
+     - 5.422 (5.422)
+     - 5.428 (5.428)
      - pass
    * - B
      - ff
-     - 0.424 (0.429)
-     - 0.424 (0.429)
-     - 5.425 (5.424)
-     - 5.425 (5.426)
+     - 0.422 (0.429)
+     - 0.420 (0.429)
+     - 5.424 (5.424)
+     - 5.426 (5.426)
      - pass
 
-The narrowest phase is the mode A high phase at ss, 11 ps above the limit in
-R2-14 (8 ps in R30, 2 ps in R22, 7 ps on the stock tree of R10), since the
-combine's inverters are inv_1. A ``samp_a`` duty cycle below about 49.88 % would
-take it under 4.5 ns, so the limit holds only for a source within about 0.12 %
-of 50 %. The trunk's first stage beside the core root is a clkinv_8
+The narrowest phase is the mode A high phase at ss, 14 ps above the limit in
+R2-35 (11 ps in R2-14, 8 ps in R30, 2 ps in R22, 7 ps on the stock tree of R10),
+since the combine's inverters are inv_1. A ``samp_a`` duty cycle below about
+49.85 % would take it under 4.5 ns, so the limit holds only for a source within
+about 0.15 % of 50 %. The trunk's first stage beside the core root is a clkinv_8
 for this reason: with a clkinv_16 the high phase was 4.500 ns.
 
 The latch-based gates pass whole source pulses, so the hand-over adds no

@@ -694,3 +694,14 @@ is unchanged by them.
        from each ring reset until the node raises its next request fails
        on the fault (a read of ``0x67`` returns ``0x00FFFFFF``) and passes
        without it
+   * - W2
+     - The parser's test that holds only a packet of the carrier whose record
+       a waiting clear frees (``carrier_q == ts_clear_carrier`` in
+       ``commit_held``, stuck at 1) passes every main-bench run.
+     - minor
+     - The condition counts only when a fetch reaches a record in the last
+       cycle before a hold and packets of two carriers complete during the
+       hold, which the main bench cannot aim at through its clocks.
+     - the sign-off's mutation check leaves it a survivor; the parser unit
+       bench (``make unit-sfb_parser``, case ``clear waiting through a hold``)
+       fails on it (``carrier 3 record valid 0, model 1``)
