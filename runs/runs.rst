@@ -612,3 +612,45 @@ flow's own reports are the source until the sign-off row.
      - SIGNOFF FAIL, 27 passed; electrical (0.540 ns slew on one tap net), rtl
        (306 registers, 25 SRAM inputs) and record failed
      - 1.371
+   * - R2-16 to R2-21
+     - ``41e52d6`` to ``66194f0`` on revision 2's RTL before the mends
+     - the tree rebuilt: SRAM leaves and write pins on copies of their own,
+       bins' copies of 100, four north-west taps, early stages of at most
+       600 um (``runs/r2_layout.rst``)
+     - +0.111 / +1.864 / +0.996 (R2-20)
+     - 0
+     - +0.123
+     - none
+     - 0 router violations; core tree met: 4.397 / 4.413 ns, skew 0.447 ns
+     - as R2-14
+   * - R2-22 to R2-34
+     - the mended RTL (``985a1bc`` on), working folders
+     - placements and trees of the mended RTL (``runs/r2_mends.rst``)
+     - -3.009 (R2-22c) to +0.046 / +0.847 (R2-32)
+     - 0 (R2-32)
+     - +0.125 (R2-32)
+     - up to 132,737 tracks over 115 % at global route (R2-31)
+     - core insertion 4.615 to 5.31 ns over the runs
+     - 1.39 at global route
+   * - R2-35
+     - ``a2c89e3``, make all from an empty build folder
+     - the mended RTL; routed, views and clock reports
+     - +0.046 / +0.847 / +0.778
+     - 0
+     - +0.125
+     - none
+     - 0 router violations; insertion 4.665 / 4.692 ns and skew 0.619 ns at ss
+       (pending row); no held net over the limit
+     - 1.401 (S13)
+   * - S12, S13
+     - ``571421b`` and ``c378dae``, the build of R2-35, ``signoff run`` (not
+       recorded)
+     - whole sign-off of the mended revision 2, for information
+     - +0.235 (sign-off's worst)
+     - 0
+     - +0.125
+     - none
+     - S12 SIGNOFF FAIL (faults on a run's name, rtl); S13 SIGNOFF OPEN, 27
+       passed, rtl (tool rows), electrical (two pins, 0.516 and 0.501 ns) and
+       record open (``runs/r2_mends.rst``)
+     - 1.401
