@@ -54,7 +54,11 @@ before the mend and after it.
 
 The parser and carrier unit benches now follow the revised record and loop rules,
 and failed on the old RTL. With the mends, ``make model-test``, the 10 unit benches
-and all 15 main-bench runs pass (Poppy, seed 1).
+and all main-bench runs pass in the simulator at seed 1. The sign-off allows twelve
+runs, so the three new runs were then folded into others: the timestamps cases
+follow the loops cases, the full-rate core resets follow the core reset cases, and
+the switch case follows the start on ``samp_b``. The folded runs pass, and fail on
+the RTL before the mends (40, 8 and 16 mismatches).
 
 The loop change was reviewed before its RTL was written (design review, Revision 2
 mends). So was a second change, the bins' word gates on the ungated clock, which was
