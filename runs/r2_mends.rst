@@ -212,3 +212,14 @@ The lock check is N/A in a clone outside the project folder, as in S11 and S12.
 A clean clone's ``.ci/run`` on ``c378dae`` passed in 26 min 47 s and rebuilt
 R2-35's final DEF exactly (sha256 ``fb60d4cd...``).
 
+RTL8: the register check at patience 8
+--------------------------------------
+
+``signoff run`` of the register check alone on R2-35's build, with the
+configuration's patience raised from 4 to 8 (a copy of ``signoff/sfb.toml``), passed
+7 of 7 items in 2,684 s: 19,640 of 20,758 registers proved equal to the RTL, 804 of
+804 SRAM inputs, 0 differences in 64 random runs of 20,000 cycles. It read the RTL
+by the written path with 3,000 conflicts a proof, where S11 to S13 and a run alone at
+4 had fallen back to the optimised path with 100 and left 7,563 registers without a
+partner. The configuration has 8 since, and the check's rows left
+``signoff/pending``; no whole run was made at 8.

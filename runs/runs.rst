@@ -654,3 +654,13 @@ flow's own reports are the source until the sign-off row.
        passed, rtl (tool rows), electrical (two pins, 0.516 and 0.501 ns) and
        record open (``runs/r2_mends.rst``)
      - 1.401
+   * - RTL8
+     - the build of R2-35, ``signoff run --only rtl`` at patience 8
+     - the sign-off's register check alone
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - PASS, 7 of 7 items, 19,640 of 20,758 registers proved, 804 of 804 SRAM
+       inputs (``runs/r2_mends.rst``)
+     - none
