@@ -558,3 +558,9 @@ Where requests meet
 - A ring write of a counter in the cycle in which the counter counts: the
   write wins.
 - A ``CLK_SEL`` write during a switch: see the clock switch section.
+- A packet takes its carrier's timestamp record (plan, Fill-level and
+  timestamp loops) if the slot whose fetch frees the record begins before,
+  or less than one ``pkt_clk`` period and three core periods after, the
+  ``pkt_clk`` edge that takes the packet's last word. It gets none if that
+  slot begins one ``pkt_clk`` period and five core periods or more after
+  that edge. Between the two the outcome is free.
