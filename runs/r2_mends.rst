@@ -222,4 +222,31 @@ configuration's patience raised from 4 to 8 (a copy of ``signoff/sfb.toml``), pa
 by the written path with 3,000 conflicts a proof, where S11 to S13 and a run alone at
 4 had fallen back to the optimised path with 100 and left 7,563 registers without a
 partner. The configuration has 8 since, and the check's rows left
-``signoff/pending``; no whole run was made at 8.
+``signoff/pending``.
+
+S14: the whole sign-off at patience 8
+-------------------------------------
+
+``signoff run -j 6 signoff/sfb.toml`` on the build of R2-35 at commit ``f89f647``
+(for information, not recorded; the layout is R2-35's, final DEF sha256
+``fb60d4cd...``) ended SIGNOFF OPEN with 28 checks passed and two open on their
+rows, in about 53 minutes::
+
+    PASS  rtl          7 of 7 items passed, 3033 s
+    OPEN  electrical   25 of 28 items passed, 522 s
+    OPEN  record       18 of 20 items passed, 0 s
+    SIGNOFF OPEN sfb (not signed off): 28 passed; open: electrical, record;
+      not applicable: lock, frozen, rebuilt, levels
+
+- rtl passed in the whole run with RTL8's figures: 19,640 of 20,758 registers
+  proved, 804 of 804 SRAM inputs, 0 differences in 64 random runs of 20,000
+  cycles. It is not a full proof: 1,118 of its 63,118 compare points, the bins'
+  rotator among them, rest on the random runs.
+- electrical: the same two pins as S12 and S13, load_slew84902/A at 0.516 ns and
+  clock_trunk_tap_middle_0/A at 0.501 ns at ss in every mode.
+- record: 18,477 excepted endpoints and 6.39 m of wire against release 1.1's
+  18,331 and 6.56 m. The pending row gave run S11's figures of R2-14 and now
+  gives these.
+- The other figures equal S13's: setup +0.235 / +0.805 / +0.774 ns, hold
+  +0.125 ns, IR drop 0.57 %, power 164.4 mW, coverage 99.6 % of lines and 98.8 %
+  of branches, mutants 28 of 30 (19 of 20 in control logic), faults 9 of 9.

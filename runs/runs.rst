@@ -664,3 +664,14 @@ flow's own reports are the source until the sign-off row.
      - PASS, 7 of 7 items, 19,640 of 20,758 registers proved, 804 of 804 SRAM
        inputs (``runs/r2_mends.rst``)
      - none
+   * - S14
+     - ``f89f647``, the build of R2-35, ``signoff run`` at patience 8 (not
+       recorded)
+     - whole sign-off of the mended revision 2, for information
+     - +0.235 (sign-off's worst)
+     - 0
+     - +0.125
+     - none
+     - SIGNOFF OPEN, 28 passed, rtl among them; electrical (two pins, 0.516 and
+       0.501 ns) and record open (``runs/r2_mends.rst``)
+     - 1.401
